@@ -67,6 +67,16 @@ module dsk_out
     end
   end
 
+  // The checks start at the first reset: a gate-level run starts from a
+  // random state, and nothing is judged before reset has acted.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Check that the event comes before the entry
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -76,7 +86,7 @@ module dsk_out
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset || !checks_on)
     (valid && marker && !word_phase) |-> (latest_events != '0))
     else $error("marker entry of the latest lane came before its event");
 

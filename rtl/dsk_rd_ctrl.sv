@@ -207,9 +207,19 @@ module dsk_rd_ctrl
     end
   end
 
+  // The checks start at the first reset: a gate-level run starts from a
+  // random state, and nothing is judged before reset has acted.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Read no entry that is overwritten before the read
   for (genvar i = 0; i < LANES; i++) begin : g_check_margin
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (reset || !checks_on)
       (!slot_odd && rd_en[i])
       |-> (PTR_BITS'(write_pointer - rd_addr[i*PTR_BITS +: PTR_BITS]) <= PTR_BITS'(CAPACITY_WORDS / 2)))
       else $error("lane %0d: read address %0d too far behind write pointer %0d",
@@ -217,11 +227,11 @@ module dsk_rd_ctrl
   end
 
   // Deskew only after a good round
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset || !checks_on)
     $rose(setting_valid) |-> $past(result_valid && result_good))
     else $error("setting taken without a good round");
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset || !checks_on)
     $rose(dsk_valid) |-> setting_valid)
     else $error("dsk_valid rose without a good round in use");
 

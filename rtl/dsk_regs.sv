@@ -419,18 +419,18 @@ module dsk_regs
     end
   end
 
-  // keep the read word until the next read
+  // Keep the read word until the next read. rst_n leaves it alone: an answer
+  // whose acknowledge is already crossing when a block reset starts must
+  // still carry the word that was read.
   dsk_clock_gate u_word_gate (
     .clk         (clk),
-    .enable      (read_stage[1] || hist_capture || !rst_n),
+    .enable      (read_stage[1] || hist_capture),
     .test_enable (scan_en),
     .gated_clk   (word_clk)
   );
 
   always_ff @(posedge word_clk) begin
-    if (!rst_n) begin
-      read_word <= '0;
-    end else if (hist_capture) begin
+    if (hist_capture) begin
       read_word <= hist_rd_data;
     end else begin
       read_word <= final_word;

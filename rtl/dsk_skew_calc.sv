@@ -441,9 +441,19 @@ module dsk_skew_calc
     end
   end
 
+  // The checks start at the first reset: a gate-level run starts from a
+  // random state, and nothing is judged before reset has acted.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Check the word skew against the event times
   for (genvar i = 0; i < LANES; i++) begin : g_check_entries
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (reset || !checks_on)
       (result_valid && closed_seen[i] && within_capacity[i])
       |-> (word_skew[i*WORD_SKEW_BITS +: WORD_SKEW_BITS] == skew_time[i][WORD_SKEW_BITS-1:0]))
       else $error("lane %0d: word skew from entries differs from the event times", i);
@@ -459,7 +469,7 @@ module dsk_skew_calc
   end
 
   for (genvar i = 0; i < LANES; i++) begin : g_check_events
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (reset || !checks_on)
       marker_seen[i] |-> !locked_event[i])
       else $error("lane %0d: second marker event in one round", i);
   end
