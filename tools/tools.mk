@@ -32,10 +32,17 @@ build/%/synth.hash: FORCE
 	$(call stamp,$(SYNTH_VERSION) slvt=$(SLVT_LIMIT),tools/synth.tcl constraints/$*.func.sdc $(RTL))
 
 # Synthesis of one level
+# A netlist equal byte for byte to the one before keeps its date, and the stamp takes it too,
+# so that the later stages redo only when the netlist's content changes.
 build/%/synth.v: build/%/synth.hash
 	@echo "synth: $* started on $(SYNTH_THREADS) threads, log in build/$*/synth.log"
+	@rm -f build/$*/synth.v.prev; if [ -f build/$*/synth.v ]; then cp -p build/$*/synth.v build/$*/synth.v.prev; fi
 	@$(SYNTH) tools/synth.tcl $* build/$* $(SYNTH_THREADS) constraints/$*.func.sdc $(SLVT_LIMIT) flat $(RTL) 2>&1 \
 	  | tee build/$*/synth.log | grep --line-buffered -E '^synth:|ERROR|FLOW-04[012]'
+	@if [ -f build/$*/synth.v.prev ] && cmp -s build/$*/synth.v build/$*/synth.v.prev; then \
+	  touch -r build/$*/synth.v.prev build/$*/synth.v build/$*/synth.hash; \
+	  echo "synth: $* netlist unchanged, later stages kept"; fi
+	@rm -f build/$*/synth.v.prev
 	@echo "synth: $* done"
 
 # Count by module
