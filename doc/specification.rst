@@ -412,8 +412,11 @@ port. Each is released through a synchronizer in its own clock in
 ``u_rst_sync``, and a third brings ``mgmt_rst_n`` into the ``clk`` domain for
 the clock-alive divider alone, so that the divider keeps running through a
 long ``rst_n``. Every
-functional flop resets synchronously, because ASAP7's scan flops have no
-asynchronous reset. The synchronized block reset is re-registered to the
+control flop resets synchronously, because ASAP7's scan flops have no
+asynchronous reset. The register port's read word is the one flop group
+that ``rst_n`` leaves alone: an answer whose acknowledge is already crossing
+to ``mgmt_clk`` when a block reset starts still carries the word that was
+read. The synchronized block reset is re-registered to the
 same depth (``RESET_STAGES``) in every partition and at the top, so all
 partitions leave reset in the same cycle, which defines slot parity and the
 write pointer.
