@@ -32,9 +32,10 @@ set setup_margin 10
 set hold_margin 8
 
 # Inputs driven by top ports
-# Repair their hold for data 20 ps early, because the top times them against its own deeper tree, whose derates a partition does not see.
+# Repair their hold for data 30 ps early, because the top times them against its own deeper tree, whose derates a partition does not see.
+# At 20 ps the top missed hold at FF by 0.8 ps on rx_data into u_lane3, whose registers the top clocks 30 ps after its own mean at SS.
 set straight_inputs {rx_data* scan_in*}
-set straight_input_hold_margin 20
+set straight_input_hold_margin 30
 
 # Global route
 set route_congestion_iterations 100
