@@ -9,9 +9,12 @@ import tomllib
 LEVELS = ("dsk_lane", "dsk_skew", "bowfell_dsk")
 PARTITIONS = ("dsk_lane", "dsk_skew")
 
+# Partition abstract that the top was laid out with, by stage
+STAGES = {"4_place": "{part}_placed.lef", "6_final": "views/{part}.lef"}
+
 # Targets of the physical plan
 UTILIZATION = {"dsk_lane": 0.53, "dsk_skew": 0.48}
-UTILIZATION_TOLERANCE = 0.02
+UTILIZATION_TOLERANCE = 0.005
 ASPECT = 1.4
 ASPECT_TOLERANCE = 0.07
 CHANNEL_LIMIT = 12.0
@@ -280,16 +283,24 @@ def bus_bit(name):
     return (match.group(1), int(match.group(2))) if match else (name, None)
 
 
-def check_utilization(report, level, design, masters, sites):
+# Area of the placed instances inside the core over the core, where the core is the box of the rows.
+# Fill and decap cells are left out, so that the figure is the same before and after the rows are filled.
+# The targets hold for the placed partition, the frozen netlist with its scan flops and placement repair.
+# The clock tree and hold repair add area after that, so the final figure is printed and not judged.
+def check_utilization(report, level, design, masters, sites, stage):
     core = core_box(design, sites)
     if core is None:
         report.judge(level, "utilization", False, "no rows in the DEF")
         return
     area = 0.0
     unknown = set()
+    spacers = 0
     for name, (master, place) in design["components"].items():
         if master not in masters:
             unknown.add(master)
+            continue
+        if masters[master]["class"] == "CORE SPACER":
+            spacers += 1
             continue
         box = box_of(design, masters, name)
         if box is None:
@@ -304,9 +315,13 @@ def check_utilization(report, level, design, masters, sites):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     share = area / core_area
     target = UTILIZATION[level]
-    report.judge(level, "utilization", abs(share - target) <= UTILIZATION_TOLERANCE,
-                 f"{100 * share:.1f}% of {core_area:.0f} um2, target {100 * target:.0f}% within "
-                 f"{100 * UTILIZATION_TOLERANCE:.0f} points")
+    detail = (f"{100 * share:.2f}% of {core_area:.0f} um2 of rows, counting cells, taps and macros and leaving out "
+              f"{spacers} fill and decap cells")
+    if stage != "4_place":
+        print(f"note {level} utilization at {stage}: {detail}, not judged", flush=True)
+        return
+    report.judge(level, "utilization", abs(share - target) <= UTILIZATION_TOLERANCE + 1e-9,
+                 f"{detail}, target {100 * target:.0f}% within {100 * UTILIZATION_TOLERANCE:.1f} points")
 
 
 def check_taps(report, level, design, masters):
@@ -671,12 +686,12 @@ def check_capture(report, level, design, masters, sites):
                  f"limit {CAPTURE_LIMIT} um")
 
 
-def partition_pins(build, partition):
-    path = os.path.join(build, partition, "4_place.def")
+def partition_pins(build, partition, stage):
+    path = os.path.join(build, partition, f"{stage}.def")
     return read_def(path)["pins"]
 
 
-def check_top(report, design, masters, build):
+def check_top(report, design, masters, build, stage):
     x0, y0, x1, y1 = design["die"]
     aspect = (y1 - y0) / (x1 - x0)
     report.judge("bowfell_dsk", "outline aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
@@ -698,7 +713,7 @@ def check_top(report, design, masters, build):
     report.judge("bowfell_dsk", "partition channels", all(0 <= gap <= CHANNEL_LIMIT for gap in channels),
                  f"channels {', '.join(f'{gap:.2f}' for gap in channels)} um, limit {CHANNEL_LIMIT} um")
     try:
-        pins = {part: partition_pins(build, part) for part in PARTITIONS}
+        pins = {part: partition_pins(build, part, stage) for part in PARTITIONS}
     except (OSError, ValueError) as error:
         report.judge("bowfell_dsk", "pins level across levels", False, f"cannot read a partition DEF: {error}")
         return
@@ -731,7 +746,9 @@ def main():
     parser.add_argument("--signoff", default="signoff")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     parser.add_argument("--level", action="append", choices=LEVELS)
-    parser.add_argument("--def", dest="def_path", help="DEF to check in place of the level's placed one")
+    parser.add_argument("--stage", choices=STAGES, default="4_place",
+                        help="stage of the layouts to check: the placed ones or the final ones")
+    parser.add_argument("--def", dest="def_path", help="DEF to check in place of the level's own at that stage")
     parser.add_argument("--settings", help="settings in place of the level's own")
     args = parser.parse_args()
     levels = args.level or list(LEVELS)
@@ -751,7 +768,7 @@ def main():
         return 1
 
     for level in levels:
-        def_path = args.def_path or os.path.join(args.build, level, "4_place.def")
+        def_path = args.def_path or os.path.join(args.build, level, f"{args.stage}.def")
         settings_path = args.settings or os.path.join(args.flow, f"{level}.cfg.tcl")
         try:
             design = read_def(def_path)
@@ -761,12 +778,13 @@ def main():
             continue
         if level == "bowfell_dsk":
             try:
-                masters.update(read_lef([os.path.join(args.build, part, f"{part}_placed.lef") for part in PARTITIONS])[0])
+                masters.update(read_lef([os.path.join(args.build, part, STAGES[args.stage].format(part=part))
+                                         for part in PARTITIONS])[0])
             except OSError as error:
                 report.judge(level, "partition views", False, f"cannot read: {error}")
         print(f"floorplan check: {level} from {def_path} and {settings_path}", flush=True)
         if level in UTILIZATION:
-            check_utilization(report, level, design, masters, sites)
+            check_utilization(report, level, design, masters, sites, args.stage)
         check_keepouts(report, level, design, masters, settings)
         check_taps(report, level, design, masters)
         check_pin_sides(report, level, design)
@@ -777,7 +795,7 @@ def main():
         if level == "dsk_skew":
             check_capture(report, level, design, masters, sites)
         if level == "bowfell_dsk":
-            check_top(report, design, masters, args.build)
+            check_top(report, design, masters, args.build, args.stage)
 
     if report.misses:
         print(f"floorplan check: {len(report.misses)} misses: {', '.join(report.misses)}")
