@@ -18,8 +18,11 @@ define stamp
 endef
 
 include tools/tools.mk
+include tools/sim.mk
 -include flow/layout.mk
 -include flow/route.mk
+-include flow/flat.mk
+-include flow/targets.mk
 -include model/murphi/model.mk
 
 .PHONY: help synth synth-modules $(addprefix synth-,$(LEVELS)) $(addprefix synth-modules-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) early $(addprefix early-,$(LEVELS)) FORCE
@@ -73,11 +76,11 @@ $(addprefix early-,$(LEVELS)): early-%: build/%/synth.v
 # Continuous integration
 # Run every step even after a failure, so that the summary is complete, but skip a step whose input step failed.
 CI_SIGNOFF_CHECKS ?= lock,design,bench
-# The top's mutants are drawn over the modules of every level, so they run there.
-CI_SIGNOFF_CHECKS_bowfell_dsk ?= lock,design,bench,mutants
+# The top's mutants are drawn over the modules of every level, and its bench reaches every module, so both run there.
+CI_SIGNOFF_CHECKS_bowfell_dsk ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 8
 CI_LOG := build/ci
-CI_STEPS := $(addprefix ci-signoff-,bowfell_dsk dsk_lane dsk_skew) synth place-dsk_lane ci-checks ci-checks-bad \
+CI_STEPS := $(addprefix ci-signoff-,bowfell_dsk dsk_lane dsk_skew) reset-xsim reset-xsim-bad synth place-dsk_lane ci-checks ci-checks-bad \
   ci-equiv ci-equiv-bad $(addprefix ci-early-,bowfell_dsk dsk_lane dsk_skew) ci-floorplan
 
 # Step that each step needs
@@ -189,10 +192,21 @@ ci-floorplan: build/dsk_lane/4_place.odb
 
 # Whole sign-off
 # Run one level at a time, since a whole run takes most of the memory.
+# The own checks follow: flat timing, the targets that sign-off does not measure, scan shift and reset simulations,
+# each with its bad input. The targets' bench step reads the top's sign-off report.
 SIGNOFF_JOBS ?= 4
-.PHONY: signoff $(addprefix signoff-,$(LEVELS))
+SIGNOFF_OWN := flat-timing flat-timing-bad targets-check targets-check-bad scan-shift-sim scan-shift-sim-bad \
+  reset-xsim reset-xsim-bad reset-xsim-netlist
+.PHONY: signoff signoff-own $(addprefix signoff-,$(LEVELS))
 signoff: $(addprefix signoff-,$(LEVELS))
+	@$(MAKE) --no-print-directory -k signoff-own
 	@echo "signoff: every level run; verdicts in build/signoff/*/report.json"
+
+signoff-own:
+	@failed=0; for step in $(SIGNOFF_OWN); do \
+	  if $(MAKE) --no-print-directory $$step; then echo "signoff-own: $$step passed"; \
+	  else echo "signoff-own: $$step failed"; failed=$$((failed + 1)); fi; \
+	done; echo "signoff-own: $$failed of $(words $(SIGNOFF_OWN)) own checks failed"; test $$failed -eq 0
 
 signoff-dsk_lane: final
 	signoff run signoff/dsk_lane.toml -j $(SIGNOFF_JOBS)
