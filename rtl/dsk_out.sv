@@ -67,12 +67,22 @@ module dsk_out
     end
   end
 
-  // The checks start at the first reset: a gate-level run starts from a
-  // random state, and nothing is judged before reset has acted.
-  logic checks_on = 1'b0;
+  // The checks start after 16 cycles of reset. A gate-level run starts from a
+  // random state, whose reset synchronizers can pulse reset briefly before
+  // the real reset arrives.
+  logic [4:0] reset_cycles = '0;
+  logic       checks_on = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (!reset) begin
+      reset_cycles <= '0;
+    end else if (!reset_cycles[4]) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles[4]) begin
       checks_on <= 1'b1;
     end
   end
