@@ -5,14 +5,17 @@ set core_utilization 0.48
 set core_margin 0.54
 set sram_cells {fakeram_256x128}
 set macro_halo {1.08 0.54}
-set west_keepout 1.08
+# Keep cells 2.16 um off the west pins, so that their wires fan out along the edge.
+# At 1.08 um the route check found a gcell over its reserve at y 121.4 um, where am_* and rd_data wires turn north.
+set west_keepout 2.16
 set tap_distance 25
 set west_pin_layer M4
 set east_pin_layer M6
 set north_pin_layer M5
 
-# Size the core for the buffers and sizing that timing-driven placement adds (3 to 6% of cell area)
-set placement_growth 0.05
+# Size the core for the scan flops, buffers and sizing that placement adds
+# At 5% the placed partition came to 49.1% of its core against the 48% planned, since repair of the read loop grows it by about 9%.
+set placement_growth 0.09
 
 # Power grid
 set supply_pin_layer M6
