@@ -35,7 +35,7 @@ $(addprefix route-,$(LAYOUT_LEVELS)): route-%: $(LAYOUT_BUILD)/%/6_final.odb
 	@$(call ROUTE_CHECKS,$*,$(LAYOUT_BUILD)/$*/reports/6_checks.txt)
 
 final: $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_BUILD)/$(level)/6_final.gds $(LAYOUT_BUILD)/$(level)/6_final.png) \
-  $(addprefix views-,$(LAYOUT_PARTITIONS))
+  $(addprefix views-,$(LAYOUT_LEVELS))
 	@echo "final: GDS, pictures and views of all levels"
 
 # Clock tree, with the partitions' final views at the top
@@ -71,7 +71,7 @@ $(LAYOUT_BUILD)/$(1)/views/$(1).lef: $(LAYOUT_BUILD)/$(1)/6_final.odb flow/views
 $(LAYOUT_BUILD)/$(1)/views/$(1)_%.lib: $(LAYOUT_BUILD)/$(1)/6_final.odb flow/views.tcl
 	$$(call route_stage,$(1),views,views_$$*,VIEW=$$*)
 endef
-$(foreach part,$(LAYOUT_PARTITIONS),$(eval $(call partition_views,$(part))))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call partition_views,$(level))))
 
 # GDS: the final DEF with the cells' layouts, and at the top the partitions' own GDS
 GDS_FLAVOURS := R L SL
@@ -98,6 +98,26 @@ $(LAYOUT_BUILD)/%/6_final.gds: $(LAYOUT_BUILD)/%/6_final.def flow/gds.py
 
 $(LAYOUT_BUILD)/bowfell_dsk/6_final.gds: $(foreach part,$(LAYOUT_PARTITIONS),$(LAYOUT_BUILD)/$(part)/6_final.gds \
   $(LAYOUT_BUILD)/$(part)/views/$(part).lef)
+
+# Hand-off views of every level: GDS, abstract, timing views, netlist, parasitics and constraints,
+# and the flat netlist of the top with one copy of each partition's module
+HANDOFF := $(LAYOUT_BUILD)/handoff
+HANDOFF_FILES = $(LAYOUT_BUILD)/$(1)/6_final.gds $(LAYOUT_BUILD)/$(1)/views/$(1).lef \
+  $(foreach corner,$(ROUTE_CORNERS),$(LAYOUT_BUILD)/$(1)/views/$(1)_$(corner).lib $(LAYOUT_BUILD)/$(1)/6_final_$(corner).spef) \
+  $(LAYOUT_BUILD)/$(1)/6_final.v constraints/$(1).func.sdc constraints/$(1).shift.sdc
+.PHONY: handoff
+handoff: $(foreach level,$(LAYOUT_LEVELS),$(call HANDOFF_FILES,$(level)))
+	@rm -rf $(HANDOFF)
+	@for level in $(LAYOUT_LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $(LAYOUT_BUILD)/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $(LAYOUT_BUILD)/$$level/views/$$level.lef $(LAYOUT_BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/; \
+	  cp $(LAYOUT_BUILD)/$$level/6_final.v $(HANDOFF)/$$level/$$level.v; \
+	  for corner in $(ROUTE_CORNERS); do cp $(LAYOUT_BUILD)/$$level/6_final_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; done; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	done
+	@cat $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_BUILD)/$(level)/6_final.v) > $(HANDOFF)/bowfell_dsk_flat.v
+	@echo "handoff: $$(find $(HANDOFF) -type f | wc -l) files in $(HANDOFF)"
 
 # Picture of the final layout
 $(LAYOUT_BUILD)/%/6_final.png: $(LAYOUT_BUILD)/%/6_final.def flow/picture.tcl
