@@ -41,6 +41,29 @@ from = ["rst_n", "mgmt_rst_n"]
 modes = ["func"]
 reason = "each reset is released through a two-stage synchronizer in its own clock"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_clk_alive.toggle", "u_regs.u_xfer.ack", "u_regs.u_xfer.req", "u_regs.block_ready"]
+reason = "register-port handshake, clock-alive toggle and block-ready flag, each through a two-stage dsk_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_xfer.hold_we", "u_regs.u_xfer.hold_wdata", "u_regs.u_xfer.hold_addr"]
+to = ["u_regs.u_xfer.block_we", "u_regs.u_xfer.block_wdata", "u_regs.u_xfer.block_addr"]
+reason = "held access, captured in clk by a clock gate that opens on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_word"]
+to = ["u_regs.mgmt_rdata"]
+reason = "read word held until the next access, taken in mgmt_clk when the synchronized acknowledge arrives"
+
+[[crossing]]
+scheme = "static"
+from = ["u_lane*.ev_lane_err"]
+to = ["u_counters.error_event"]
+reason = "tied low inside the lane partition until the FIFO parity check drives it, so the partition's timing view has no arc for it"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
