@@ -64,6 +64,12 @@ from = ["u_lane*.ev_lane_err"]
 to = ["u_counters.error_event"]
 reason = "tied low inside the lane partition until the FIFO parity check drives it, so the partition's timing view has no arc for it"
 
+[[allow]]
+what = "unread_input"
+names = ["mgmt_wdata[22]", "mgmt_wdata[23]", "mgmt_wdata[24]", "mgmt_wdata[25]", "mgmt_wdata[26]",
+         "mgmt_wdata[27]", "mgmt_wdata[28]", "mgmt_wdata[29]", "mgmt_wdata[30]", "mgmt_wdata[31]"]
+reason = "no writable register field reaches above bit 21 (AM_SPACING is the widest), so the held write data drops bits 31 to 22"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
