@@ -15,6 +15,10 @@ set place_grid_y 2.16
 # The rise, twice 0.192 um, is a whole number of both M4 and M6 tracks, so the partitions' pins stay on the top's tracks.
 set south_margin 0.384
 
+# Leave a band of rows inside the west and east die edges for the port buffers.
+# Its width is a whole number of placement steps and of M3 and M5 tracks, so the partitions' north pins stay on the top's tracks.
+set port_band 1.728
+
 # Keep room above the lane memories for one M4 track per east pin (327 pins)
 set lane_min_height 60.48
 

@@ -334,15 +334,9 @@ switch $level {
       }
       set box [$facing getBBox]
       place_edge_pins [list $name] [list [microns [expr {([$box yMin] + [$box yMax]) / 2}]]] $layer $side
-
-      # Keep buffers off a net that only joins the port to the pin facing it.
-      # The two pins stand in the die margin outside the rows, so a buffer would land far away on the nearest free row.
-      if {[llength [[$bterm getNet] getITerms]] == 1} {
-        [$bterm getNet] setDoNotTouch 1
-        incr facing_nets
-      }
+      incr facing_nets
     }
-    puts "Floorplan: $facing_nets nets between facing pins kept free of buffers"
+    puts "Floorplan: $facing_nets ports face their partition pins across the port bands"
 
     # Clock and reset in the channel between lanes 1 and 2
     set middle [expr {($outline(lane_y,1) + $outline(lane_y,2) + $outline(lane_height)) / 2.0}]

@@ -109,7 +109,10 @@ def main():
     if orphans:
         sys.exit(f"GDS: cells outside the top: {', '.join(orphans[:5])}")
 
-    top_only.write(args.out)
+    # Leave the date out, so that the same layout gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    top_only.write(args.out, options)
     log(f"wrote {args.out} with {top_only.cells()} cells")
 
 

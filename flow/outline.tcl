@@ -19,7 +19,7 @@ set top_settings [level_settings bowfell_dsk]
 set lane_settings [level_settings dsk_lane]
 set skew_settings [level_settings dsk_skew]
 foreach name {outline_aspect lane_partitions partition_channel column_channel north_band
-              die_margin south_margin place_grid_x place_grid_y lane_min_height tap_distance} {
+              die_margin south_margin place_grid_x place_grid_y lane_min_height tap_distance port_band} {
   set $name [$top_settings eval set $name]
 }
 
@@ -77,14 +77,15 @@ set outline(skew_height) [format %.3f [expr {$lane_partitions * $outline(lane_he
 set core_height [expr {$outline(skew_height) - $margin(skew)}]
 set outline(skew_width) [snap [expr {$core_needed(skew) / $core_height + $margin(skew)}] $place_grid_x]
 
-# Place the partitions in the die
-set outline(die_width) [format %.3f [expr {2.0 * $die_margin + $outline(lane_width) + $column_channel + $outline(skew_width)}]]
+# Place the partitions in the die, with the port bands outside them
+# The bands come after the aspect is solved, so that they leave the partitions as they are.
+set outline(die_width) [format %.3f [expr {2.0 * ($die_margin + $port_band) + $outline(lane_width) + $column_channel + $outline(skew_width)}]]
 set outline(die_height) [format %.3f [expr {ceil(($south_margin + $outline(skew_height) + $north_band + $die_margin) / 0.27 - 1e-6) * 0.27}]]
-set outline(lane_x) $die_margin
+set outline(lane_x) [format %.3f [expr {$die_margin + $port_band}]]
 for {set k 0} {$k < $lane_partitions} {incr k} {
   set outline(lane_y,$k) [format %.3f [expr {$south_margin + ($lane_partitions - 1 - $k) * ($outline(lane_height) + $partition_channel)}]]
 }
-set outline(skew_x) [format %.3f [expr {$die_margin + $outline(lane_width) + $column_channel}]]
+set outline(skew_x) [format %.3f [expr {$die_margin + $port_band + $outline(lane_width) + $column_channel}]]
 set outline(skew_y) [format %.3f $south_margin]
 
 puts [format "Outline: lane %.3f x %.3f um, skew %.3f x %.3f um, die %.3f x %.3f um, aspect %.3f" \

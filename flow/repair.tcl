@@ -16,7 +16,7 @@ report_slack "after global placement"
 
 # Buffer the ports, once for the whole flow
 # Each output then drives its pin alone, where a partition's timing view would otherwise take the net's other loads at their largest and show the top an output up to 240 ps late.
-# buffer_ports leaves out constant outputs, clock inputs, inputs under case analysis and the top's nets between facing pins.
+# buffer_ports leaves out constant outputs, clock inputs and inputs under case analysis. At the top the buffers go into the port bands.
 set block [ord::get_db_block]
 set before [llength [$block getInsts]]
 buffer_ports

@@ -70,7 +70,8 @@ proc check_partition_abstracts {} {
 }
 
 # Write a constraint copy for layout or views
-# The layout copy frees scan_en, so that repair also pads the hold of the shift paths into SI.
+# The layout copy frees scan_en, so that repair also pads the hold of the shift paths into SI,
+# and scan_mode, so that repair also buffers its long net to the partitions for slew.
 # In a partition it also takes the inputs that the top drives straight from its ports as early, because the top times them against its deeper tree.
 # The view copy drops the input drivers, because a timing model counts the clock port's driver into every arc.
 proc constraint_copy {purpose} {
@@ -78,7 +79,7 @@ proc constraint_copy {purpose} {
   set lines [split [read $handle] \n]
   close $handle
   switch $purpose {
-    layout {set pattern {^\s*set_case_analysis\s+\S+\s+\[get_ports\s+scan_en\]}}
+    layout {set pattern {^\s*set_case_analysis\s+\S+\s+\[get_ports\s+(scan_en|scan_mode)\]}}
     view {set pattern {^\s*set_driving_cell\s}}
   }
   set kept {}
