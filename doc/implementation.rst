@@ -59,6 +59,40 @@ frozen at RTL freeze. The first estimate, at 0.12 um2 a cell, gave lane
 partitions of about 157 x 61 um, a skew partition of about 40.5 x 280 um and
 a die of about 218 x 308 um. The measured figures are in the README.
 
+The outline at RTL freeze is the one that the specification's utilizations
+give on the frozen netlists. Each partition's core is sized for its
+synthesized cell area, grown by the placement's share (5% in the lane
+partition, 9% in the skew partition, whose read-loop repair adds more),
+plus its SRAMs, at 53% and 48%. The placed partitions then fill 53.0% and
+47.6% of their rows, and the floorplan check holds each to its target within
+half a point.
+
+.. list-table:: Outline at RTL freeze (um)
+   :header-rows: 1
+
+   * - Level
+     - Width
+     - Height
+   * - ``dsk_lane``
+     - 147.744
+     - 64.800
+   * - ``dsk_skew``
+     - 57.456
+     - 291.600
+   * - ``bowfell_dsk``
+     - 224.640
+     - 306.180
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 76260cd. After it, an RTL change needs a reason
+from a report, a review or a failing test, and its commit message gives
+that reason. The changes from the first whole sign-off runs before the
+freeze were the register port's read word, which now holds through a block
+reset (bench run ``min_resets``), and the start of the skew partition's
+assertions after 16 cycles of reset (gate-level runs from a random start).
+
 Lane partition
 ~~~~~~~~~~~~~~
 
@@ -97,7 +131,9 @@ The four lane partitions form a column on the west, ``u_lane0`` north to
 same lanes. ``u_skew`` is a column along the east side, the full height
 below the north band. The register port, counters and timestamp lie in the
 north band next to the ``mgmt_`` and scan pins. Channels between partitions
-are at most 12 um.
+are at most 12 um. A band of rows 1.728 um wide runs inside the west and
+east die edges and holds a buffer for each port, between the top's pin and
+the partition's pin that faces it.
 
 Routing layers and power
 ------------------------

@@ -66,13 +66,31 @@ recovered clock runs.
 Hand-off views
 --------------
 
-``make final`` writes, for each level, under ``build/LEVEL``: the GDS
-(``6_final.gds``), the netlist (``6_final.v``), the parasitics of each corner
-(``6_final_slow.spef``, ``6_final_typical.spef``, ``6_final_fast.spef``) and
-the constraints in ``constraints/``. For each partition it also writes the
-abstract (``views/LEVEL.lef``) and one Liberty view per corner
-(``views/LEVEL_slow.lib`` and so on), each written in a session with that
-corner alone, from constraints without driving cells.
+``make handoff`` collects the views of every level in ``build/handoff/LEVEL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - the layout, at the top with the partitions' layouts merged in
+   * - ``LEVEL.lef``
+     - the abstract
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing views, each written in a session with that corner alone, from
+       constraints without driving cells
+   * - ``LEVEL.v``
+     - the routed netlist
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - extracted parasitics
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the constraints of each mode
+
+``build/handoff/bowfell_dsk_flat.v`` holds the top's netlist with one
+module of each partition, the flat netlist that ``make flat-timing`` times
+with each partition's parasitics read once per copy. The partition budgets
+are in the partition budgets document.
 
 Known limits
 ------------

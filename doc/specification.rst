@@ -396,7 +396,10 @@ with ``POST`` at 0), and then stops, so the ring holds the rounds before and aft
 event. ``TRIG_STATUS`` shows the next entry to be written and the entry that
 was next when the trigger fired. When the skew cause fires at a round close,
 that round's snapshot is written first, so the entry named at the firing is
-the one after the offending round. Writing ``TRIG_ARM`` restarts recording.
+the one after the offending round. A round that closed before the firing
+but whose snapshot is still on its way is written too: ``TRIG_STATUS`` then
+names that snapshot's entry, and the history stops ``POST`` + 1 entries
+after it. Writing ``TRIG_ARM`` restarts recording.
 Rounds close only while at least one lane is locked, so a dark lane never
 stalls the history as long as another lane holds lock.
 
