@@ -163,3 +163,69 @@ judged only once a tree exists. Area is the standard-cell area in um2.
      - 
      - 
      - :doc:`r06_bench_and_mutants`
+   * - r07
+     - fd9494b
+     - ``dsk_lane``
+     - whole sign-off
+     - +30.2
+     - 0
+     - +14.4 (FF)
+     - 0
+     - 0
+     - 15,901
+     - :doc:`r07_whole_signoff`
+   * - r07
+     - fa74207
+     - ``dsk_skew``
+     - whole sign-off
+     - +9.9
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 38,668
+     - :doc:`r07_whole_signoff`
+   * - r07
+     - fa74207
+     - ``bowfell_dsk``
+     - whole sign-off
+     - +96.1
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - 16,415
+     - :doc:`r07_whole_signoff`
+   * - r08
+     - 47989d9
+     - ``dsk_lane``
+     - whole sign-off
+     - +30.2
+     - 0
+     - +14.4 (FF)
+     - 0
+     - 0
+     - 15,901
+     - :doc:`r07_whole_signoff`
+   * - r08
+     - 47989d9
+     - ``dsk_skew``
+     - whole sign-off
+     - +9.9
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 38,668
+     - :doc:`r07_whole_signoff`
+   * - r08
+     - 47989d9
+     - ``bowfell_dsk``
+     - whole sign-off
+     - +80.6
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 22,077
+     - :doc:`r07_whole_signoff`

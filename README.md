@@ -11,35 +11,39 @@ lane partition placed four times, a skew partition and a top, with 18 SRAMs.
 
 ![Top-level layout](doc/images/bowfell_dsk.png)
 
-**Status: not signed off.** Every level is placed, routed and streamed to
-GDS on a designed floorplan at the specification's clock. The bench passes
-all its runs on the RTL at every level, and the lane partition's first whole
-sign-off run passed every layout, timing, equivalence, DRC and LVS check.
-Open: the gate-level runs (the skew partition's RTL assertions fire from a
-random start before reset acts), coverage and mutants not yet judged whole,
-hold at FF at the top (-1.8 ps), and whole sign-off runs of the skew
-partition and the top. Each open item is in `signoff/pending` with its
-figure. The bench figures come from commit c5f7ed6, the layout figures from
-run r05 (RTL of commit 9b35ad5, which differs only in the skew arithmetic of
-the history); see [runs](runs/index.rst).
+**Status: not signed off.** The RTL is frozen at commit 76260cd (see the
+implementation plan). Every level is laid out to GDS on the frozen outline
+and has a whole sign-off run on record (run r08, layouts of commit 47989d9):
+the skew partition signs off (SIGNOFF PASS). The lane partition fails only
+its mutant check, 22 of 30 caught against 26. The top fails its static IR
+drop, 2.10% against its 1.5% share, and its level check, which follows the
+lane partition's verdict. The project's own checks (flat timing, SLVT
+share, IR sums, bench figures, floorplan targets, scan shift and four-state
+reset simulations) pass in `make signoff-own`. Each open item is in
+`signoff/pending` with its figure; see [runs](runs/index.rst), r07 and r08.
 
 ## Targets and results
 
 | Target (specification) | Bound | Measured | Source |
 |---|---|---|---|
-| Block clock | 941 ps at SS, 5% OCV, 28 ps uncertainty | setup slack after routing: lane +23.0 ps, skew +17.3 ps, top +52.3 ps | r05 |
-| Hold at FF, 8 ps uncertainty | 0 ps or more | lane +13.9 ps, skew +10.8 ps, top **-1.8 ps** (open) | r05 |
-| Whole sign-off timing, lane partition | every mode and corner | setup +35.8 ps (SS), hold +13.8 ps (FF) | lane sign-off |
-| Latency, west pin to east pin | 13 cycles at most | 12 cycles | bench, workload |
-| Output rate | 425 Gb/s, no gaps | 425 Gb/s, 0 gaps | bench, workload |
-| Outline | about 1.4 times taller than wide | 219.0 x 306.2 um, 1.398 | floorplan check |
-| Utilization at RTL freeze | lane 53%, skew 48% | lane 52.7%, skew 48.2% (placed) | floorplan check |
+| Block clock, setup at SS | 941 ps, 5% OCV, 28 ps uncertainty | lane +30.2 ps, skew +9.9 ps, top +80.6 ps | sign-off, r08 |
+| Hold at FF | 8 ps uncertainty, 0 ps or more | lane +14.4 ps, skew +10.2 ps, top +8.7 ps | sign-off, r08 |
+| Flat timing across the levels | SS and FF, both modes | setup +30.7 ps (SS), hold +8.8 ps (FF) | `flat-timing`, r08 |
+| Latency, west pin to east pin | 13 cycles at most | 12 cycles | bench, r08 |
+| Output rate | 425 Gb/s, no gaps | 425 Gb/s, 0 gaps | bench, r08 |
+| Outline | about 1.4 times taller than wide | 224.6 x 306.2 um, 1.363 | floorplan check |
+| Utilization at RTL freeze | lane 53%, skew 48% | lane 53.0%, skew 47.6% (placed) | floorplan check |
 | Channels between partitions | 12 um at most | 10.8 to 11.7 um | floorplan check |
-| SLVT share at each level | 28% at most | lane 5.9%, skew 7.3%, top 2.1% (routed) | final netlists |
-| Static IR drop | 1.5% per level, 3% in all | lane 0.24%; skew and top not run | lane sign-off |
+| SLVT share at each level | 28% at most | lane 6.5%, skew 8.9%, top 7.4% | `targets-check`, r08 |
+| Static IR drop, each level's share | 1.5% | lane 0.24%, skew 0.26%, **top 2.10%** (open) | sign-off, r08 |
+| Static IR drop, levels added | 3% per rail, also at FF | 2.34% (sign-off figures, SS); 2.11% at most in the own analysis at SS and FF | sign-off and `targets-check`, r08 |
+| Coverage | 90% of lines and branches | top 99.7% / 99.1% | sign-off, r08 |
+| Mutants caught | 26 of 30 | lane **22** (open), skew 26, top 28 | sign-off, r08 |
 | Routing layers | M5 lane, M6 skew, M7 top | as specified | sign-off routing |
-| Cells | about 19,000 / 22,000 / 11,000 | 15,829 / 37,503 / 16,225 routed, taps included | r05 |
+| Cells | about 19,000 / 22,000 / 11,000 | 15,901 / 38,668 / 22,077 routed, taps included | r08 |
 
+The SDC sets no limit on clock-path slew, so no own clock-slew check is
+needed; sign-off's clock check judges the clock pins' slew.
 
 ## What you need
 
@@ -51,21 +55,30 @@ the history); see [runs](runs/index.rst).
 
 ## Building
 
-The test command, which CI runs, is `make ci`. It runs the bench sign-off of
-every level (with the mutants at the top, drawn over every level's modules),
-synthesis of every level, placement of the lane partition with its checks
-and equivalence, early sign-off of every level and the floorplan check, and
-ends with a line `N passed, N failed`. A clean run took 17 minutes on 8 cores,
-nine of them in the mutant run.
+The test command, which CI runs, is `make ci`. It runs the bench sign-off of every level (with
+coverage and the mutants at the top, drawn over every level's modules), the
+four-state reset simulation and its bad input, synthesis of every level,
+placement of the lane partition with its checks and equivalence, early
+sign-off of every level and the floorplan check, and ends with a line
+`N passed, N failed`.
 
 | Command | Builds |
 |---|---|
 | `make synth` | netlists of every level in `build/LEVEL/synth.v` |
-| `make place` | floorplan, grid, scan, placement and repair of every level |
-| `make route`, `make final` | clock trees, routing, final files, views and GDS |
+| `make place` | floorplan, grid, scan, placement and repair of every level, with the floorplan check |
+| `make route`, `make final` | clock trees, routing, final files, timing views, abstracts and GDS |
+| `make handoff` | the hand-off views of every level in `build/handoff` |
 | `make ci` | the CI checks |
 | `make model` | the protocol models (outside CI) |
-| `make signoff` | every level from a clean build to GDS, then the whole sign-off |
+| `make signoff` | every level to GDS, the whole sign-off of each (partitions first), then the own checks |
+
+`make signoff` ends with the project's own checks, for what the sign-off
+command does not measure: flat timing across the levels (`flat-timing`), the
+SLVT share, IR-drop sums at SS and FF, bench figures and floorplan targets
+(`targets-check`), the scan shift simulation through all 23 chains
+(`scan-shift-sim`) and the four-state reset simulation (`reset-xsim`,
+`reset-xsim-netlist`). Each has a `-bad` target that runs it on a bad input
+from `tests/cases` and passes only when the check fails there.
 
 `build/` is a plain folder that make creates. Everything in it rebuilds from
 the committed files.
@@ -73,8 +86,9 @@ the committed files.
 ## Documents
 
 * [Specification](doc/specification.rst) and [interface](doc/interface.rst)
-* [Implementation plan](doc/implementation.rst) and
+* [Implementation plan](doc/implementation.rst), with the RTL freeze, and
   [partition budgets](doc/budgets.rst)
+* [Integration notes](doc/integration.rst)
 * [Design review](doc/design_review.rst)
 * [Testbench guide](tb/README.rst) and [protocol models](model/murphi/README.rst)
 * [Runs](runs/index.rst)
