@@ -42,15 +42,19 @@ set strap_width(M6) 0.288
 set strap_spacing(M6) 0.096
 set strap_pitch(M6) 5.4
 set strap_offset(M6) 0.513
+# Space the M7 pairs at 5.4 um, because 0.544 um is the widest M7 wire the technology allows.
+# At 10.8 um the lane partitions' current down the M7 straps left the top at 1.52% against its 1.5% share.
 set strap_width(M7) 0.544
 set strap_spacing(M7) 0.096
-set strap_pitch(M7) 10.8
+set strap_pitch(M7) 5.4
 set strap_offset(M7) 1.0
 
 # Space the M8 and M9 pairs by 1 um, which the technology wants between wires 1 um wide or more on a run over 1.8 um
 set strap_width(M8) 1.6
 set strap_spacing(M8) 1.0
-set strap_pitch(M8) 21.6
+# Space the M8 pairs at a third of the M9 pitch, because the lane partitions' current runs down the M7 straps between M8 taps.
+# At 21.6 um the top dropped 2.10% at each lane partition against its 1.5% share (run r08).
+set strap_pitch(M8) 7.2
 set strap_offset(M8) 2.0
 set strap_width(M9) 1.6
 set strap_spacing(M9) 1.0
