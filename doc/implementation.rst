@@ -155,7 +155,11 @@ Routing layers and power
      - M8 and M9 mesh
 
 M8 and M9 carry only power. The top reaches the partitions' supply pins
-through M6 and M7 straps from its M8 and M9 mesh. The static IR-drop limit of
+through M6 and M7 straps from its M8 and M9 mesh. Each lane partition draws
+about 25 mW through the top's grid, and most of the top's drop lies on the
+M7 straps between M8 taps. So the M8 pairs stand every 7.2 um, a third of
+the M9 pitch, and the M7 pairs every 5.4 um, since 0.544 um is the widest
+M7 wire the technology allows. The static IR-drop limit of
 3% per rail is shared as 1.5% inside each partition and 1.5% in the top's
 grid, since the drops add, with 1.5 mW per ``fakeram_256x64`` and 2.5 mW per
 ``fakeram_256x128``, analysed at SS.
