@@ -229,3 +229,25 @@ judged only once a tree exists. Area is the standard-cell area in um2.
      - 0
      - 22,077
      - :doc:`r07_whole_signoff`
+   * - r09
+     - 91d20f8
+     - ``bowfell_dsk``
+     - whole sign-off
+     - +46.8
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 22,017
+     - :doc:`r07_whole_signoff`
+   * - r09b
+     - 91d20f8
+     - ``dsk_lane``
+     - whole sign-off
+     - +30.2
+     - 0
+     - +14.4 (FF)
+     - 0
+     - 0
+     - 15,901
+     - :doc:`r07_whole_signoff`

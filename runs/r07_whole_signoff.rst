@@ -146,3 +146,57 @@ Own checks on the same layouts (``make signoff-own``, 9 of 9 passed):
    floorplan     lane 53.04%, skew 47.63% placed; aspect 1.363; channels 10.8 to 11.7 um
    scan shift    23 of 23 chains with their listed lengths and polarities
    reset         10 of 10 control outputs known after reset, on the RTL and the routed netlists
+
+r09 and after
+-------------
+
+Two changes answered r08. The bench of commit e48132c adds runs that tell
+the lane partition's nibble compares apart: markers with exactly 2 or 3 bad
+common nibbles at every offset, and lane numbers with 3 unique nibbles
+copied from another number's pattern. The top's grid of commit 91d20f8
+spaces the M8 pairs at 7.2 um and the M7 pairs at 5.4 um. An own analysis
+of the r08 layout had put most of the drop on the M7 straps between M8
+taps: M8 alone brought the top to 1.52%, both to 1.18%
+(``signoff --only ir``). The top still meets setup at SS (+44.8 ps) and
+hold at FF (+9.9 ps) after route.
+
+r09 ran the lane partition and the top side by side on the layouts of
+commit 91d20f8 (RTL of commit 76260cd, bench of commit e48132c).
+
+.. code-block:: text
+
+   dsk_lane (r09)
+   PASS  mutants      all 30 of 30 caught, control 17 of 20
+   PASS  gatesim      24 of 24 items passed
+   SIGNOFF PASS dsk_lane: 27 passed
+
+   bowfell_dsk (r09)
+   PASS  electrical   port_buffers: 0 ports meet logic with no buffer or pad between
+   PASS  crossings    unlisted/func: 0 crossings with no [[crossing]] entry
+   PASS  mutants      all 28 of 30, control 18 of 20
+   PASS  coverage     lines 99.652 %, branches 99.057 %
+   PASS  goals        bench_output_gbps 425, bench_output_gaps 0, bench_latency_cycles 12
+   FAIL  levels       fail dsk_lane: no run of its own has judged this GDS
+   SIGNOFF FAIL bowfell_dsk (not signed off): 28 passed; failed: levels
+
+The top's level check and its power and IR figures in r09 do not stand:
+the lane partition's run emptied its report folder while the top's run
+read it, and the picture target streamed the lane's GDS again (the same
+bytes) after the lane's run had started. The lane partition therefore ran
+alone once more (r09b), and the top's power, IR and level checks after it.
+
+.. code-block:: text
+
+   dsk_lane (r09b, alone)
+   PASS  mutants      all 30 of 30 caught, control 17 of 20
+   PASS  ir           drop/VSS 0.244 % (at most 1.5)
+   SIGNOFF PASS dsk_lane: 27 passed
+
+   bowfell_dsk (r09c, --only power,ir,levels, after r09b)
+   PASS  power        each dsk_lane counts with the 25.58 mW of its own run
+   PASS  ir           drop/VDD 1.1848 %, drop/VSS 0.97921 % (at most 1.5)
+   PASS  levels       2 of 2 items passed
+
+Every check of the top has passed on the layouts of commit 91d20f8: 28 in
+r09 and the other three in r09c. No single whole run of the top has yet
+ended in SIGNOFF PASS, so the top is not signed off.

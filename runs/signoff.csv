@@ -3,19 +3,19 @@ bowfell_dsk,bench_cycles,5681
 bowfell_dsk,bench_latency_cycles,12
 bowfell_dsk,bench_output_gaps,0
 bowfell_dsk,bench_output_gbps,425
-bowfell_dsk,cell_area_um2,2326.25
+bowfell_dsk,cell_area_um2,2360.53
 bowfell_dsk,core_area_um2,66922.2
 bowfell_dsk,die_area_um2,68780.3
 bowfell_dsk,excepted_endpoints,316
 bowfell_dsk,exceptions,20
-bowfell_dsk,hold_slack_ns,0.008699
+bowfell_dsk,hold_slack_ns,0.009778
 bowfell_dsk,max_delays_ns,0.941
 bowfell_dsk,period_ns,0.941
-bowfell_dsk,power_mw,125.299
-bowfell_dsk,setup_slack_ns,0.080644
+bowfell_dsk,power_mw,125.325
+bowfell_dsk,setup_slack_ns,0.04684
 bowfell_dsk,synth_cells,9963
 bowfell_dsk,timed_endpoints,18506
-bowfell_dsk,wire_length_um,124802
+bowfell_dsk,wire_length_um,125575
 dsk_lane,bench_cycles,5681
 dsk_lane,bench_latency_cycles,12
 dsk_lane,bench_output_gaps,0

@@ -13,34 +13,36 @@ lane partition placed four times, a skew partition and a top, with 18 SRAMs.
 
 **Status: not signed off.** The RTL is frozen at commit 76260cd (see the
 implementation plan). Every level is laid out to GDS on the frozen outline
-and has a whole sign-off run on record (run r08, layouts of commit 47989d9):
-the skew partition signs off (SIGNOFF PASS). The lane partition fails only
-its mutant check, 22 of 30 caught against 26. The top fails its static IR
-drop, 2.10% against its 1.5% share, and its level check, which follows the
-lane partition's verdict. The project's own checks (flat timing, SLVT
-share, IR sums, bench figures, floorplan targets, scan shift and four-state
-reset simulations) pass in `make signoff-own`. Each open item is in
-`signoff/pending` with its figure; see [runs](runs/index.rst), r07 and r08.
+and has whole sign-off runs on record (runs r07 to r09b; layouts of commit
+91d20f8, bench of commit e48132c): the skew partition (r08) and the lane
+partition (r09b) sign off with SIGNOFF PASS. The top's whole run r09 passed 28
+checks and failed only its level check, because the lane partition's run
+was still going. Run r09c then passed the level, power and IR checks
+(`--only`), so every check of the top has passed on these layouts, but not
+yet in one whole run, and the top is not signed off. The project's own
+checks (flat timing, SLVT share, IR sums, bench figures, floorplan targets,
+scan shift and four-state reset simulations) pass in `make signoff-own`.
+Open items are in `signoff/pending`; see [runs](runs/index.rst).
 
 ## Targets and results
 
 | Target (specification) | Bound | Measured | Source |
 |---|---|---|---|
-| Block clock, setup at SS | 941 ps, 5% OCV, 28 ps uncertainty | lane +30.2 ps, skew +9.9 ps, top +80.6 ps | sign-off, r08 |
-| Hold at FF | 8 ps uncertainty, 0 ps or more | lane +14.4 ps, skew +10.2 ps, top +8.7 ps | sign-off, r08 |
-| Flat timing across the levels | SS and FF, both modes | setup +30.7 ps (SS), hold +8.8 ps (FF) | `flat-timing`, r08 |
-| Latency, west pin to east pin | 13 cycles at most | 12 cycles | bench, r08 |
-| Output rate | 425 Gb/s, no gaps | 425 Gb/s, 0 gaps | bench, r08 |
+| Block clock, setup at SS | 941 ps, 5% OCV, 28 ps uncertainty | lane +30.2 ps, skew +9.9 ps, top +46.8 ps | sign-off, r08 and r09 |
+| Hold at FF | 8 ps uncertainty, 0 ps or more | lane +14.4 ps, skew +10.2 ps, top +9.8 ps | sign-off, r08 and r09 |
+| Flat timing across the levels | SS and FF, both modes | setup +30.7 ps (SS), hold +4.0 ps (FF) | `flat-timing`, layouts of 91d20f8 |
+| Latency, west pin to east pin | 13 cycles at most | 12 cycles | bench, r09 |
+| Output rate | 425 Gb/s, no gaps | 425 Gb/s, 0 gaps | bench, r09 |
 | Outline | about 1.4 times taller than wide | 224.6 x 306.2 um, 1.363 | floorplan check |
 | Utilization at RTL freeze | lane 53%, skew 48% | lane 53.0%, skew 47.6% (placed) | floorplan check |
 | Channels between partitions | 12 um at most | 10.8 to 11.7 um | floorplan check |
-| SLVT share at each level | 28% at most | lane 6.5%, skew 8.9%, top 7.4% | `targets-check`, r08 |
-| Static IR drop, each level's share | 1.5% | lane 0.24%, skew 0.26%, **top 2.10%** (open) | sign-off, r08 |
-| Static IR drop, levels added | 3% per rail, also at FF | 2.34% (sign-off figures, SS); 2.11% at most in the own analysis at SS and FF | sign-off and `targets-check`, r08 |
-| Coverage | 90% of lines and branches | top 99.7% / 99.1% | sign-off, r08 |
-| Mutants caught | 26 of 30 | lane **22** (open), skew 26, top 28 | sign-off, r08 |
+| SLVT share at each level | 28% at most | lane 6.5%, skew 8.9%, top 7.3% | `targets-check`, layouts of 91d20f8 |
+| Static IR drop, each level's share | 1.5% | lane 0.24%, skew 0.26%, top 1.18% | sign-off, r08, r09b, r09c |
+| Static IR drop, levels added | 3% per rail, also at FF | 1.38% at most in the own analysis at SS and FF (activity 0.5) | `targets-check`, layouts of 91d20f8 |
+| Coverage | 90% of lines and branches | top 99.7% / 99.1% | sign-off, r09 |
+| Mutants caught | 26 of 30 | lane 30, skew 26, top 28 | sign-off, r08 and r09 |
 | Routing layers | M5 lane, M6 skew, M7 top | as specified | sign-off routing |
-| Cells | about 19,000 / 22,000 / 11,000 | 15,901 / 38,668 / 22,077 routed, taps included | r08 |
+| Cells | about 19,000 / 22,000 / 11,000 | 15,901 / 38,668 / 22,017 routed, taps included | layouts of 91d20f8 |
 
 The SDC sets no limit on clock-path slew, so no own clock-slew check is
 needed; sign-off's clock check judges the clock pins' slew.
