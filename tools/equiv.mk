@@ -1,0 +1,56 @@
+# Equivalence of routed netlists and their RTL
+
+# Routed netlist against the reference and hints of a synthesis run
+# $(1) job, $(2) routed netlist, $(3) folder of the synthesis run of the RTL, $(4) top module.
+# Hold the scan controls low and drop the scan outputs on both sides, because layout stitches the chains that the RTL ties low.
+# The run records the verdict, and only an equivalent one passes: a difference, no answer or a job that did not run fails.
+define final_equiv
+$(1).eqcheck.hash: $(2) $(3)/synth.v FORCE
+	$$(call stamp,$$(EQUIV_VERSION) $$(EQUIV_PLACED_CONSTANTS),tools/eqcheck.yaml.in $(2) $(3)/synth_ref.v $$(sort $$(wildcard $(3)/synth_hints/*)))
+
+$(1).eqcheck/verdict.txt: $(1).eqcheck.hash
+	@job=$(1).eqcheck; rm -rf $$$$job; mkdir -p $$$$job/in; \
+	  sed -E -e '/^module /s/, scan_out([,)])/\1/' -e '/^ *output (\[[0-9]+:0\] )?scan_out;$$$$/d' $(3)/synth_ref.v > $$$$job/in/synth_ref.v; \
+	  sed -z -E -e 's/,\n *scan_out\)/)/' -e 's/\n *scan_out,//' -e 's/\n( *)output (\[[0-9]+:0\] )?scan_out;/\n\1wire \2scan_out;/' \
+	    $(2) > $$$$job/in/place.v; \
+	  if grep -qE '^ *output .*scan_out' $$$$job/in/synth_ref.v $$$$job/in/place.v; then echo "eqcheck: scan_out still a port in $$$$job/in"; exit 1; fi; \
+	  cp $(3)/synth_ref.v.boxes $$$$job/in/; \
+	  cp -r $(3)/synth_hints $$$$job/in/hints; \
+	  if grep -qE '^(x|undriven|full_case|parallel_case) ' $(3)/synth_ref.found; then x=dont_care; else x=free; fi; \
+	  echo "eqcheck: $(2) against the RTL of $(3), top $(4), golden_x $$$$x, scan outputs dropped, constants $$(EQUIV_PLACED_CONSTANTS)"; \
+	  sed -e "s|@TOP@|$(4)|g" -e "s|@GOLDEN_X@|$$$$x|" -e "s|@CLOCKS@|$$(or $$(EQUIV_CLOCKS_$(4)),$$(EQUIV_CLOCKS))|" \
+	    -e 's|@CONTROL_RULE@|$$(or $$(EQUIV_CONTROL_RULE_$(4)),$$(EQUIV_CONTROL_RULE))|' \
+	    -e 's|@THREADS@|$$(EQUIV_THREADS)|' -e 's|@WALL@|$$(EQUIV_WALL_S)|' -e 's|in/synth.v|in/place.v|' \
+	    -e "s|@LIBERTY@|$$$$(sed "s/.*/'&'/" $(3)/synth_liberty.txt | paste -sd, -)|" \
+	    tools/eqcheck.yaml.in > $$$$job/job.yaml; \
+	  echo 'constants: $$(EQUIV_PLACED_CONSTANTS)' >> $$$$job/job.yaml
+	@echo "eqcheck: $(1) started on $$(EQUIV_THREADS) threads, log in $(1).eqcheck/eqcheck.log"
+	@start=$$$$(date +%s); cd "$$$$(realpath $(1).eqcheck)" && $$(EQUIV) --config job.yaml > run.txt 2>&1; status=$$$$?; \
+	  case $$$$status in 0) verdict=equivalent;; 1) verdict=different;; 2) verdict=undecided;; *) verdict="not run, exit $$$$status";; esac; \
+	  grep -h 'Verdict' run.txt | tail -1; echo "eqcheck: $(1) exit $$$$status, $$$$verdict in $$$$(($$$$(date +%s) - start)) s"; \
+	  echo "$$$$verdict" > verdict.txt.new && mv verdict.txt.new verdict.txt
+
+$(1).eqcheck.pass: $(1).eqcheck/verdict.txt
+	@rm -f $$@
+	@grep -qx equivalent $$< || { echo "eqcheck: $(1) is $$$$(cat $$<), not equivalent"; exit 1; }
+	@grep -h 'Verdict' $(1).eqcheck/run.txt | tail -1 > $$@
+endef
+
+$(eval $(call final_equiv,build/dsk_lane/final,build/dsk_lane/6_final.v,build/dsk_lane,dsk_lane))
+$(eval $(call final_equiv,build/dsk_lane_eco/final,build/dsk_lane_eco/6_final.v,build/dsk_lane_eco,dsk_lane))
+$(eval $(call final_equiv,build/dsk_lane_eco/final_bad,build/dsk_lane/6_final.v,build/dsk_lane_eco,dsk_lane))
+
+.PHONY: equiv-final-dsk_lane equiv-final-dsk_lane_eco equiv-final-bad
+
+# The base's routed netlist against the frozen RTL
+equiv-final-dsk_lane: build/dsk_lane/final.eqcheck.pass
+	@echo "equiv-final: routed dsk_lane equivalent to the RTL of rtl/"
+
+# The changed routed netlist against the patched RTL
+equiv-final-dsk_lane_eco: build/dsk_lane_eco/final.eqcheck.pass
+	@echo "equiv-final: routed dsk_lane with the parity change equivalent to the patched RTL"
+
+# The check must fail the base's routed netlist against the patched RTL, with a difference found
+equiv-final-bad: build/dsk_lane_eco/final_bad.eqcheck/verdict.txt
+	@grep -qx different $< || { echo "equiv-final-bad: the check found no difference, its verdict is $$(cat $<)"; exit 1; }
+	@echo "equiv-final-bad: the check found that the base lacks the parity change, as it must"
