@@ -19,10 +19,16 @@ endef
 
 include tools/tools.mk
 include tools/sim.mk
+-include tools/equiv.mk
 -include flow/layout.mk
 -include flow/route.mk
 -include flow/flat.mk
 -include flow/targets.mk
+-include eco/eco.mk
+-include eco/bench.mk
+-include flow/eco.mk
+-include flow/eco_top.mk
+-include flow/signoff.mk
 -include model/murphi/model.mk
 
 .PHONY: help synth synth-modules $(addprefix synth-,$(LEVELS)) $(addprefix synth-modules-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) early $(addprefix early-,$(LEVELS)) FORCE
@@ -39,7 +45,11 @@ help:
 	@echo "make ci-equiv           equivalence of the placed lane partition and the RTL"
 	@echo "make ci-checks-bad      the placed checks on a broken database, which must fail"
 	@echo "make ci-equiv-bad       the equivalence check on a netlist with a changed gate, which must fail"
-	@echo "make signoff            every level to GDS, then the whole sign-off of each, partitions first"
+	@echo "make signoff            every level and the parity change to GDS, the whole sign-off of each in order, the own checks and a summary"
+	@echo "make signoff-CONFIG     one whole sign-off run, on the other runs' reports as they stand: $(SIGNOFF_CONFIGS)"
+	@echo "make eco-top            the top with the changed lane partitions, its GDS merged again"
+	@echo "make handoff            the views of every level, the flat netlist and the flat timing reports"
+	@echo "make handoff-eco        the same for the design with the parity change"
 
 # Synthesis
 # Run the levels one after another, because each takes all its threads.
@@ -190,37 +200,13 @@ ci-floorplan: build/dsk_lane/4_place.odb
 	@echo "ci-floorplan: dsk_lane from build/dsk_lane/4_place.def"
 	@$(PYTHON) scripts/check_floorplan.py --build build --platform $(LAYOUT_PLATFORM) --level dsk_lane
 
-# Whole sign-off
-# Run one level at a time, since a whole run takes most of the memory.
-# The own checks follow: flat timing, the targets that sign-off does not measure, scan shift and reset simulations,
-# each with its bad input. The targets' bench step reads the top's sign-off report.
-SIGNOFF_JOBS ?= 4
-SIGNOFF_OWN := flat-timing flat-timing-bad targets-check targets-check-bad scan-shift-sim scan-shift-sim-bad \
-  reset-xsim reset-xsim-bad reset-xsim-netlist
-.PHONY: signoff signoff-own $(addprefix signoff-,$(LEVELS))
-signoff: $(addprefix signoff-,$(LEVELS))
-	@$(MAKE) --no-print-directory -k signoff-own
-	@echo "signoff: every level run; verdicts in build/signoff/*/report.json"
-
-signoff-own:
-	@failed=0; for step in $(SIGNOFF_OWN); do \
-	  if $(MAKE) --no-print-directory $$step; then echo "signoff-own: $$step passed"; \
-	  else echo "signoff-own: $$step failed"; failed=$$((failed + 1)); fi; \
-	done; echo "signoff-own: $$failed of $(words $(SIGNOFF_OWN)) own checks failed"; test $$failed -eq 0
-
-signoff-dsk_lane: final
-	signoff run signoff/dsk_lane.toml -j $(SIGNOFF_JOBS)
-
-signoff-dsk_skew: final signoff-dsk_lane
-	signoff run signoff/dsk_skew.toml -j $(SIGNOFF_JOBS)
-
-signoff-bowfell_dsk: final signoff-dsk_skew
-	signoff run signoff/bowfell_dsk.toml -j $(SIGNOFF_JOBS)
-
 # README picture
 # Generated from the routed top by flow/gds_picture.py; committed with it.
+# Read the GDS files as they stand, so that a picture never streams one again while a sign-off run reads it.
+README_GDS := build/bowfell_dsk/6_final.gds build/dsk_lane/6_final.gds build/dsk_skew/6_final.gds
 .PHONY: readme-picture
-readme-picture: build/bowfell_dsk/6_final.gds build/dsk_lane/6_final.gds build/dsk_skew/6_final.gds
+readme-picture:
+	@for gds in $(README_GDS); do test -s $$gds || { echo "readme-picture: no $$gds, make final first"; exit 1; }; done
 	QT_QPA_PLATFORM=offscreen $(GDS_PYTHON) flow/gds_picture.py build/bowfell_dsk/6_final.gds doc/images/bowfell_dsk.png 420
 	QT_QPA_PLATFORM=offscreen $(GDS_PYTHON) flow/gds_picture.py build/dsk_lane/6_final.gds doc/images/dsk_lane.png 600
 	QT_QPA_PLATFORM=offscreen $(GDS_PYTHON) flow/gds_picture.py build/dsk_skew/6_final.gds doc/images/dsk_skew.png 140

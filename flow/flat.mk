@@ -17,10 +17,16 @@ FLAT_SESSION = LEVEL=$(FLAT_LEVEL) BUILD_DIR=$(FLAT_FROM) PLATFORM_DIR=$(FLAT_PL
   FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_REPORTS=$(3) FLAT_SETTINGS=$(4) \
   $(or $(PNR),$(error PNR names the place and route command)) flow/flat_timing.tcl
 
-.PHONY: flat-timing flat-timing-bad
+.PHONY: flat-timing flat-timing-bad flat-inputs
+
+# Routed netlists and parasitics, which these rules read and never rebuild
+flat-inputs:
+	@for file in $(FLAT_INPUTS); do \
+	  test -s $$file || { echo "flat-timing: MISS no $$file, the routed layouts must be built first"; exit 1; }; \
+	done
 
 # Time every corner and mode, even after a miss, so that the summary is complete
-flat-timing: $(FLAT_INPUTS)
+flat-timing: flat-inputs
 	@rm -rf $(FLAT_REPORTS)
 	@mkdir -p $(FLAT_REPORTS)
 	@start=$$(date +%s); failed=0; \
@@ -53,7 +59,7 @@ FLAT_BAD_MISSES_files := 'files: .*dsk_skew/6_final_SS.spef is missing' 'link: [
   'parasitics: [0-9]+ drivers with loads have no parasitics, by level .*u_lane1 [0-9]+, .*u_lane3 [0-9]+, .*u_skew [0-9]+'
 FLAT_BAD_MISSES_clockless := 'clocks: [0-9]+ register clock pins without a clock' 'paths: no max path was timed' 'paths: no min path was timed'
 
-flat-timing-bad: $(FLAT_INPUTS)
+flat-timing-bad: flat-inputs
 	@rm -rf $(FLAT_BAD)
 	@mkdir -p $(addprefix $(FLAT_BAD)/,$(FLAT_BAD_CASES))
 	@cp $(FLAT_FROM)/$(FLAT_LEVEL)/6_final.v $(FLAT_BAD)/files/$(FLAT_LEVEL).v

@@ -100,13 +100,26 @@ $(LAYOUT_BUILD)/bowfell_dsk/6_final.gds: $(foreach part,$(LAYOUT_PARTITIONS),$(L
   $(LAYOUT_BUILD)/$(part)/views/$(part).lef)
 
 # Hand-off views of every level: GDS, abstract, timing views, netlist, parasitics and constraints,
-# and the flat netlist of the top with one copy of each partition's module
+# the flat netlist of the top with one copy of each partition's module, and the flat timing reports of these layouts.
+# Every file is read as it stands, and the flat timing must be newer than each netlist and parasitics file it timed.
 HANDOFF := $(LAYOUT_BUILD)/handoff
 HANDOFF_FILES = $(LAYOUT_BUILD)/$(1)/6_final.gds $(LAYOUT_BUILD)/$(1)/views/$(1).lef \
   $(foreach corner,$(ROUTE_CORNERS),$(LAYOUT_BUILD)/$(1)/views/$(1)_$(corner).lib $(LAYOUT_BUILD)/$(1)/6_final_$(corner).spef) \
   $(LAYOUT_BUILD)/$(1)/6_final.v constraints/$(1).func.sdc constraints/$(1).shift.sdc
+HANDOFF_TIMED = $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_BUILD)/$(level)/6_final.v \
+  $(foreach corner,$(FLAT_CORNERS),$(LAYOUT_BUILD)/$(level)/6_final_$(corner).spef))
+HANDOFF_TIMING = $(FLAT_REPORTS)/summary.txt $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT_REPORTS)/$(corner)_$(mode).rpt))
 .PHONY: handoff
-handoff: $(foreach level,$(LAYOUT_LEVELS),$(call HANDOFF_FILES,$(level)))
+handoff:
+	@for file in $(foreach level,$(LAYOUT_LEVELS),$(call HANDOFF_FILES,$(level))); do \
+	  test -s $$file || { echo "handoff: MISS no $$file, the final layouts must be built first"; exit 1; }; \
+	done
+	@for file in $(HANDOFF_TIMING); do \
+	  test -s $$file || { echo "handoff: MISS no $$file, make flat-timing first"; exit 1; }; \
+	done
+	@for file in $(HANDOFF_TIMED); do \
+	  test $(FLAT_REPORTS)/summary.txt -nt $$file || { echo "handoff: MISS the flat timing in $(FLAT_REPORTS) is older than $$file"; exit 1; }; \
+	done
 	@rm -rf $(HANDOFF)
 	@for level in $(LAYOUT_LEVELS); do \
 	  mkdir -p $(HANDOFF)/$$level; \
@@ -117,7 +130,9 @@ handoff: $(foreach level,$(LAYOUT_LEVELS),$(call HANDOFF_FILES,$(level)))
 	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
 	done
 	@cat $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_BUILD)/$(level)/6_final.v) > $(HANDOFF)/bowfell_dsk_flat.v
-	@echo "handoff: $$(find $(HANDOFF) -type f | wc -l) files in $(HANDOFF)"
+	@mkdir -p $(HANDOFF)/flat_timing
+	@cp $(HANDOFF_TIMING) $(HANDOFF)/flat_timing/
+	@echo "handoff: $$(find $(HANDOFF) -type f | wc -l) files in $(HANDOFF), flat timing from $(FLAT_REPORTS)"
 
 # Picture of the final layout
 $(LAYOUT_BUILD)/%/6_final.png: $(LAYOUT_BUILD)/%/6_final.def flow/picture.tcl

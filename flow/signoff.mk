@@ -1,0 +1,130 @@
+# Whole sign-off of every level, before and after the FIFO parity change
+
+SIGNOFF_JOBS ?= 4
+SIGNOFF_PARALLEL ?= 2
+SIGNOFF_LOGS := build/signoff_logs
+SIGNOFF_CONFIGS := dsk_lane dsk_skew bowfell_dsk dsk_lane_eco bowfell_dsk_eco
+SIGNOFF_PROGRESS := '^(PASS|FAIL|ERROR|N/A|OPEN|SIGNOFF) '
+
+# Layout products that each configuration reads
+# Every one is a prerequisite of the run, so that it is built before the run starts and never while the run reads it.
+LEVEL_PRODUCTS = $(addprefix $(1)/,$(call LEVEL_FINAL,$(2)))
+SIGNOFF_READS_dsk_lane = $(call LEVEL_PRODUCTS,build/dsk_lane,dsk_lane)
+SIGNOFF_READS_dsk_skew = $(call LEVEL_PRODUCTS,build/dsk_skew,dsk_skew)
+SIGNOFF_READS_bowfell_dsk = $(foreach level,$(LAYOUT_LEVELS),$(call LEVEL_PRODUCTS,build/$(level),$(level)))
+SIGNOFF_READS_dsk_lane_eco = $(call LEVEL_PRODUCTS,$(ECO_LANE),dsk_lane) build/dsk_lane/6_final.odb \
+  build/eco/designs/dsk_lane_eco.json eco-rtl eco-tb
+SIGNOFF_READS_bowfell_dsk_eco = $(SIGNOFF_READS_dsk_lane_eco) $(SIGNOFF_READS_dsk_skew) build/bowfell_dsk/6_final.odb \
+  $(ECO_TOP)/6_final.gds $(ECO_TOP_LIBS) $(addprefix $(ECO_TOP)/,$(ECO_TOP_KEPT))
+
+# Runs whose reports a run reads, or which it must follow
+# The top's level check reads its partitions' reports, which a partition's run empties when it starts.
+SIGNOFF_AFTER_bowfell_dsk := dsk_lane dsk_skew
+SIGNOFF_AFTER_dsk_lane_eco := dsk_lane
+SIGNOFF_AFTER_bowfell_dsk_eco := dsk_lane_eco dsk_skew bowfell_dsk
+
+# Own checks, each with its bad input, and those repeated on the layouts with the change
+# The targets' bench step reads the top's sign-off report, so they follow the runs.
+SIGNOFF_OWN := flat-timing flat-timing-bad targets-check targets-check-bad scan-shift-sim scan-shift-sim-bad \
+  reset-xsim reset-xsim-bad reset-xsim-netlist
+SIGNOFF_OWN_ECO := flat-timing targets-check scan-shift-sim reset-xsim-netlist
+
+.PHONY: signoff signoff-products signoff-runs signoff-own signoff-own-eco signoff-summary $(addprefix signoff-,$(SIGNOFF_CONFIGS))
+
+# Build every product, then run the configurations in the order of their reads, then the own checks, and judge them all
+# Build the layouts one stage at a time, because two sessions of one level's views write the same constraint copy.
+# Once they are built, up to SIGNOFF_PARALLEL runs go side by side; after a failed build the runs go one at a time.
+# A failed run or check does not stop the others, so that the summary is complete.
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/*.log $(SIGNOFF_LOGS)/*.txt
+	@echo "signoff: $(words $(SIGNOFF_CONFIGS)) configurations on $(SIGNOFF_JOBS) cores each, logs in $(SIGNOFF_LOGS)"
+	-@if $(MAKE) --no-print-directory -j1 -k signoff-products; then jobs=$(SIGNOFF_PARALLEL); else jobs=1; fi; \
+	  echo "signoff: layout products built, up to $$jobs runs side by side"; \
+	  $(MAKE) --no-print-directory -j$$jobs -k signoff-runs
+	-@$(MAKE) --no-print-directory signoff-own
+	-@$(MAKE) --no-print-directory signoff-own-eco
+	@$(MAKE) --no-print-directory signoff-summary
+
+signoff-products: $(sort $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_READS_$(config))))
+
+signoff-runs: $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_LOGS)/$(config).log)
+
+# One whole run, with its figures recorded and its output and verdict in the log
+define signoff_run
+$(SIGNOFF_LOGS)/$(1).log: signoff/$(1).toml $(SIGNOFF_READS_$(1)) $(foreach run,$(SIGNOFF_AFTER_$(1)),$(SIGNOFF_LOGS)/$(run).log) FORCE
+	@mkdir -p $$(@D)
+	@echo "signoff: $(1) started on $(SIGNOFF_JOBS) cores, log in $$@"
+	@start=$$$$(date +%s); \
+	  signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --record 2>&1 | tee $$@.new | grep --line-buffered -E $(SIGNOFF_PROGRESS); \
+	  status=$$$${PIPESTATUS[0]}; \
+	  echo "signoff: $(1) exit $$$$status after $$$$(($$$$(date +%s) - start)) s" | tee -a $$@.new
+	@mv -f $$@.new $$@
+endef
+$(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_run,$(config))))
+
+# One configuration alone, on the other runs' reports as they stand
+$(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
+	@$(MAKE) --no-print-directory $(foreach config,$(filter-out $*,$(SIGNOFF_CONFIGS)),-o $(SIGNOFF_LOGS)/$(config).log) $(SIGNOFF_LOGS)/$*.log
+	@grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$*.log | tail -n 1 | grep -q '^SIGNOFF PASS'
+
+# Run each own check even after a failure, with its log and result kept for the summary
+# Give the name of the own checks' list, the file of results and the variables of the checks' runs of make.
+define own_checks
+@mkdir -p $(SIGNOFF_LOGS)
+@rm -f $(SIGNOFF_LOGS)/$(2)
+@failed=0; for step in $($(1)); do \
+  echo "$@: $$step started, log in $(SIGNOFF_LOGS)/$(basename $(2))_$$step.log"; \
+  if $(MAKE) --no-print-directory $(3) $$step 2>&1 | tee $(SIGNOFF_LOGS)/$(basename $(2))_$$step.log; then result=passed; \
+  else result=failed; failed=$$((failed + 1)); fi; \
+  echo "$@: $$step $$result"; echo "$$step $$result" >> $(SIGNOFF_LOGS)/$(2); \
+done; echo "$@: $$failed of $(words $($(1))) own checks failed"; test $$failed -eq 0
+endef
+
+signoff-own:
+	$(call own_checks,SIGNOFF_OWN,own.txt,)
+
+signoff-own-eco: $(ECO_LEVELS)/links.txt
+	$(call own_checks,SIGNOFF_OWN_ECO,own_eco.txt,$(ECO_CHECK_VARIABLES))
+
+# Verdict of every configuration and result of every own check
+# A configuration with no verdict line, or a check with no result, counts as failed.
+signoff-summary:
+	@{ echo "Sign-off summary"; \
+	  for config in $(SIGNOFF_CONFIGS); do \
+	    verdict=$$(grep -hs '^SIGNOFF ' $(SIGNOFF_LOGS)/$$config.log | tail -n 1); \
+	    printf '  %-22s %s\n' $$config "$${verdict:-not run, no verdict in $(SIGNOFF_LOGS)/$$config.log}"; \
+	  done; \
+	  for step in $(SIGNOFF_OWN); do \
+	    result=$$(awk -v step=$$step '$$1 == step { print $$2 }' $(SIGNOFF_LOGS)/own.txt 2>/dev/null | tail -n 1); \
+	    printf '  %-22s %s\n' $$step "$${result:-not run} (base)"; \
+	  done; \
+	  for step in $(SIGNOFF_OWN_ECO); do \
+	    result=$$(awk -v step=$$step '$$1 == step { print $$2 }' $(SIGNOFF_LOGS)/own_eco.txt 2>/dev/null | tail -n 1); \
+	    printf '  %-22s %s\n' $$step "$${result:-not run} (with the change)"; \
+	  done; \
+	} | tee $(SIGNOFF_LOGS)/summary.txt
+	@passed=$$(grep -cE '^  \S+ +(SIGNOFF PASS |passed )' $(SIGNOFF_LOGS)/summary.txt); \
+	  total=$$(($(words $(SIGNOFF_CONFIGS)) + $(words $(SIGNOFF_OWN)) + $(words $(SIGNOFF_OWN_ECO)))); \
+	  echo "signoff: $$passed of $$total configurations and own checks passed" | tee -a $(SIGNOFF_LOGS)/summary.txt; \
+	  test $$passed -eq $$total
+
+# Bench description of the changed lane partition
+# Take the lane's own description, with the changed design's files and runs. A file that the base design lacks belongs to the lane.
+ECO_DESIGN ?= eco/design_eco.json
+ECO_LANE_DESIGN := def name: split("/") | last; \
+  $$changed[0] as $$top | ([.files[] | name] + ([$$top.files[] | name] - [$$base[0].files[] | name])) as $$names \
+  | [$$top.files[] | select(name as $$file | any($$names[]; . == $$file))] as $$files \
+  | [$$top.macros[] | select(.model)] as $$memories \
+  | .files = $$files \
+  | .bench = .bench + ($$top.bench | {top, inc, data, seconds, plusargs}) \
+    + {files: ([$$top.files[] | select(. as $$file | any($$files[]; . == $$file) | not)] + $$top.bench.files \
+      + [$$memories[] | select(.name == "fakeram_256x128") | .model[]])} \
+  | .macros = $$memories \
+  | .model = $$top.model
+
+build/eco/designs/dsk_lane_eco.json: designs/dsk_lane.json design.json $(ECO_DESIGN) flow/signoff.mk
+	@mkdir -p $(@D)
+	@jq --slurpfile base design.json --slurpfile changed $(ECO_DESIGN) '$(ECO_LANE_DESIGN)' $< > $@.new
+	@mv -f $@.new $@
+	@echo "signoff: $@ written, $$(jq '.files | length' $@) design files and $$(jq '.bench.plusargs | length' $@) runs"
