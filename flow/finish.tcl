@@ -89,6 +89,15 @@ foreach corner $repair_corners {
   tee -file $report -append -quiet [list report_checks -path_delay min -scenes $corner -group_path_count 3 -format full_clock_expanded -digits 1]
 }
 
+# Report the ten worst endpoints of each corner
+set endpoints [file join $build_dir reports 6_endpoints.rpt]
+tee -file $endpoints -quiet {stage_note "worst endpoints, setup and hold, one path each"}
+foreach corner $repair_corners {
+  tee -file $endpoints -append -quiet [list stage_note "corner $corner"]
+  tee -file $endpoints -append -quiet [list report_checks -path_delay max -scenes $corner -group_path_count 10 -endpoint_path_count 1 -format end -digits 1]
+  tee -file $endpoints -append -quiet [list report_checks -path_delay min -scenes $corner -group_path_count 10 -endpoint_path_count 1 -format end -digits 1]
+}
+
 # Report the partitions' clock pins
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $partition_cells} {
