@@ -20,6 +20,8 @@ endef
 include tools/tools.mk
 include tools/sim.mk
 -include tools/equiv.mk
+-include tools/mutant.mk
+-include tests/cases/mutant30_bmc.mk
 -include flow/layout.mk
 -include flow/route.mk
 -include flow/flat.mk
@@ -210,3 +212,20 @@ readme-picture:
 	QT_QPA_PLATFORM=offscreen $(GDS_PYTHON) flow/gds_picture.py build/bowfell_dsk/6_final.gds doc/images/bowfell_dsk.png 420
 	QT_QPA_PLATFORM=offscreen $(GDS_PYTHON) flow/gds_picture.py build/dsk_lane/6_final.gds doc/images/dsk_lane.png 600
 	QT_QPA_PLATFORM=offscreen $(GDS_PYTHON) flow/gds_picture.py build/dsk_skew/6_final.gds doc/images/dsk_skew.png 140
+
+# Cell classes and worst endpoints of the routed levels
+# Each script stops on a line or a cell it cannot place, which the bad inputs show.
+.PHONY: cell-classes cell-classes-bad endpoints endpoints-bad
+cell-classes:
+	@for level in $(LEVELS); do $(PYTHON) scripts/cell_classes.py --holds build/$$level/6_final.def || exit 1; done
+
+cell-classes-bad:
+	@if $(PYTHON) scripts/cell_classes.py tests/cases/cell_classes_unknown.def; then \
+	  echo "cell-classes-bad: the unknown cell was not found"; exit 1; else echo "cell-classes-bad: failed on the unknown cell, as it must"; fi
+
+endpoints:
+	@for level in $(LEVELS); do echo "endpoints: $$level"; $(PYTHON) scripts/endpoint_classes.py build/$$level/reports/6_endpoints.rpt || exit 1; done
+
+endpoints-bad:
+	@if $(PYTHON) scripts/endpoint_classes.py tests/cases/endpoints_no_corner.rpt; then \
+	  echo "endpoints-bad: the report without corners passed"; exit 1; else echo "endpoints-bad: failed on the report without corners, as it must"; fi

@@ -1,0 +1,48 @@
+# Bounded check of top mutant 30 against the original lane partition
+
+# The miter compares the ports and the SRAM pins from cycle 3, the first after the partition's own reset,
+# and every flop once rst_n has been high for seven cycles. Ten cycles are enough. With rst_n low in cycle 0
+# alone, cycle 3 holds the pair of reset states with every value of the reset stages, and the extra check
+# leaves the delay line four edges after the last reset edge, so all flops must agree by cycle 9. Equal flops
+# stay equal until the next reset, which brings back the pair of cycle 3, so a pass covers every run.
+MUTANT30 ?= build/mutant30
+MUTANT30_DEPTH ?= 10
+MUTANT30_RTL = rtl/dsk_pkg.sv $(filter-out rtl/dsk_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+.PHONY: mutant30-bmc mutant30-bmc-bad mutant30-bmc-port-bad
+
+# Copy the RTL, patch it, build the miter and check it
+# $(1) names the copy, $(2) the patch
+define mutant30_bmc
+	@rm -rf $(MUTANT30)/$(1)
+	@mkdir -p $(MUTANT30)/$(1)/rtl $(MUTANT30)/$(1)/bmc
+	@cp $(MUTANT30_RTL) $(MUTANT30)/$(1)/rtl/
+	@patch --quiet -d $(MUTANT30)/$(1)/rtl -p0 < $(2)
+	@echo "mutant30: $(1) made from $(2)"
+	@printf '%s\n' \
+	  'read_verilog -lib $(abspath tests/cases/mutant30_fakeram.v)' \
+	  'read_slang --top dsk_lane $(abspath $(MUTANT30_RTL))' \
+	  'script $(abspath tests/cases/mutant30_miter_gold.ys)' \
+	  'read_verilog -lib $(abspath tests/cases/mutant30_fakeram.v)' \
+	  'read_slang --top dsk_lane $(abspath $(addprefix $(MUTANT30)/$(1)/,$(MUTANT30_RTL)))' \
+	  'script $(abspath tests/cases/mutant30_miter_gate.ys)' > $(MUTANT30)/$(1)/bmc/miter.ys
+	@echo "mutant30: miter of the original and the $(1) lane partition"
+	@cd $(MUTANT30)/$(1)/bmc && yosys -q miter.ys > miter.log 2>&1
+	@python3 tests/cases/mutant30_check.py $(MUTANT30)/$(1)/bmc/miter_ports.v $(MUTANT30)/$(1)/bmc/check.v
+	@sed 's/@DEPTH@/$(MUTANT30_DEPTH)/' tests/cases/mutant30.sby > $(MUTANT30)/$(1)/bmc/check.sby
+	@echo "mutant30: bounded check of $(1) to depth $(MUTANT30_DEPTH), log in $(MUTANT30)/$(1)/bmc/sby.log"
+	@cd $(MUTANT30)/$(1)/bmc && sby -f check.sby > sby.log 2>&1; status=$$?; \
+	  grep -E 'DONE|summary' sby.log | tail -n 3; echo "mutant30: $(1) bounded check exit $$status"; test $$status -eq 0
+endef
+
+mutant30-bmc:
+	$(call mutant30_bmc,mutant,tests/cases/mutant30.patch)
+
+# The check must fail on a mutant that changes a port, here ev_marker set at reset
+mutant30-bmc-port-bad:
+	$(call mutant30_bmc,port_bad,tests/cases/mutant30_port_bad.patch)
+
+mutant30-bmc-bad:
+	@if $(MAKE) --no-print-directory -f tests/cases/mutant30_bmc.mk mutant30-bmc-port-bad; then \
+	  echo "mutant30: MISS the bounded check passed a mutant that changes ev_marker"; exit 1; \
+	else echo "mutant30: the bounded check fails on the port mutant, as it must"; fi

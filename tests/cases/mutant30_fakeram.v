@@ -1,0 +1,11 @@
+// FIFO SRAM as a black box for the mutant 30 miter
+(* blackbox *)
+module fakeram_256x64 (
+  input         clk,
+  input         ce_in,
+  input         we_in,
+  input  [7:0]  addr_in,
+  input  [63:0] wd_in,
+  output [63:0] rd_out
+);
+endmodule
