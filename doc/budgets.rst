@@ -1,12 +1,60 @@
-Bowfell-DSK port budgets
-========================
+Bowfell-DSK partition budgets
+=============================
 
 Each partition is closed on its own against the port delays in its
 constraints, so the delays at the two ends of a flat path must add up to no
-more than one period of ``clk`` (941 ps). This document gives the split for
-every partition port and the flat path it comes from. The top-level budgets
-of ``rx_data``, ``dsk_*``, ``trig_*`` and ``mgmt_*`` are fixed by the
-specification's limits and are the starting point.
+more than one period of ``clk`` (941 ps). This document gives the budget of
+every partition port in both modes and shows how each number follows from
+the top's port delays and the read loop.
+
+Starting points
+---------------
+
+The top's constraints fix the delays outside the block, and the
+specification's latency of 12 cycles fixes the read loop. These are the
+figures that the partition budgets start from.
+
+.. list-table:: Top-level port delays (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func`` max in or out
+     - ``shift`` max in or out
+     - Min
+   * - ``rx_data``
+     - ``clk``
+     - 375 in
+     - 375 in
+     - 0
+   * - ``dsk_*``, ``trig_*``
+     - ``clk``
+     - 470 out
+     - 470 out
+     - 0
+   * - ``mgmt_req``, ``mgmt_we``, ``mgmt_addr``, ``mgmt_wdata``
+     - ``mgmt_clk``
+     - 4,500 in
+     - 4,500 in
+     - 0
+   * - ``mgmt_ack``, ``mgmt_rdata``
+     - ``mgmt_clk``
+     - 4,500 out
+     - 4,500 out
+     - 0
+   * - ``scan_in[21:0]``, ``scan_out[21:0]``
+     - ``clk``
+     - 375 in, 470 out
+     - 2,000 in and out
+     - 0
+   * - ``scan_in[22]``, ``scan_out[22]``
+     - ``mgmt_clk``
+     - 4,500 in and out
+     - 2,000 in and out
+     - 0
+
+The read loop of the specification's Latency section has no spare cycle, so
+each of its two crossings between the partitions is a single-cycle path.
 
 Method
 ------
@@ -38,159 +86,229 @@ delay is 0 ps, which takes the launching register's earliest change to
 coincide with the clock edge.
 
 The channels follow the floorplan. The lane partitions sit in a column on
-the west, the skew partition in a column on the east, and the pins of each
+the west and the skew partition in a column on the east. The pins of each
 lane face their counterpart across a channel of at most 12 um, which takes
 150 ps with a buffer. Signals that fan out to all four lane partitions, or
 that come from the register logic in the north band of the top, cross up to
-the full height of the die and are given 200 to 250 ps.
+the full height of the die and are given 200 to 250 ps. The ports next to
+the die edge are given 50 ps for the top's port buffer.
+
+Register sources are given 250 to 300 ps, which holds the clock-to-output
+and the wiring to the partition edge. The FIFO SRAM is the one source that is
+not a register. Its clock-to-output is 218 ps in its typical view, 240 ps
+with the 10% derate, and the wiring band from the SRAM pin channel to the
+east pins takes the remaining 120 ps of the lane's 360 ps.
+
+How each number follows
+-----------------------
+
+.. list-table:: Derivation (ps)
+   :header-rows: 1
+
+   * - Flat path
+     - Source
+     - Channel
+     - Sink
+     - Output delay at the source
+     - Input delay at the sink
+   * - top ``rx_data`` pin to the lane input register
+     - 375 outside
+     - 50
+     - 516
+     - 375 at the top
+     - 375 + 50 = 425 (lane)
+   * - skew read-address register to the lane capture register
+     - 250
+     - 150
+     - 541
+     - 941 − 250 = 691 (skew)
+     - 250 + 150 = 400 (lane)
+   * - lane FIFO SRAM to the skew capture register
+     - 360
+     - 150
+     - 431
+     - 941 − 360 = 581 (lane)
+     - 360 + 150 = 510 (skew)
+   * - skew round-phase register to all four lanes
+     - 250
+     - 250
+     - 441
+     - 941 − 250 = 691 (skew)
+     - 250 + 250 = 500 (lane)
+   * - lane marker register to the skew partition
+     - 300
+     - 150
+     - 491
+     - 941 − 300 = 641 (lane)
+     - 300 + 150 = 450 (skew)
+   * - lane event register to the top counters
+     - 300
+     - 641 with the sink
+     - in the top
+     - 941 − 300 = 641 (lane)
+     - top register, timed flat
+   * - top reset synchronizer, configuration, timestamp and register logic
+       to a partition
+     - 300
+     - 200
+     - 441
+     - top register, timed flat
+     - 300 + 200 = 500 (lane, skew)
+   * - skew status and history registers to the top register logic
+     - 300
+     - 641 with the sink
+     - in the top
+     - 941 − 300 = 641 (skew)
+     - top register, timed flat
+   * - skew output register to the top's east pins
+     - 421
+     - 50
+     - 470 outside
+     - 941 − 421 = 520 (skew)
+     - 470 at the top
 
 Lane partition
 --------------
 
-.. list-table:: ``dsk_lane`` (ps)
+.. list-table:: ``dsk_lane`` budgets (ps), min 0 in every mode
    :header-rows: 1
 
    * - Port
      - Dir
-     - Max
-     - Min
+     - ``func`` max
+     - ``shift`` max
      - Flat path
-     - Source
-     - Channel
-     - Sink
+   * - ``clk``
+     - in
+     - clock, 941
+     - clock, 10,000
+     - 
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - held at 0
+     - held at 1
+     - constant in each mode, not timed
    * - ``rx_data``
      - in
      - 425
-     - 0
+     - 425
      - top pin to the lane input register
-     - 375 outside
-     - 50
-     - 516
    * - ``rd_addr``, ``rd_en``
      - in
      - 400
-     - 0
+     - 400
      - skew read-address register to the lane capture register
-     - 250
-     - 150
-     - 541
    * - ``am_round_phase``
      - in
      - 500
-     - 0
+     - 500
      - skew round-phase register to all four lanes
-     - 250
-     - 250
-     - 441
    * - ``cfg_spacing``, ``rst_n``
      - in
      - 500
-     - 0
-     - top configuration register or reset re-register to the lane
-     - 300
-     - 200
-     - 441
+     - 500
+     - top configuration register or reset synchronizer to the lane
+   * - ``scan_in``
+     - in
+     - 500
+     - 2,000
+     - top scan pin or chain to the lane
    * - ``rd_data``
      - out
      - 581
-     - 0
+     - 581
      - FIFO SRAM to the skew capture register
-     - 360
-     - 150
-     - 431
    * - ``am_seen``, ``am_entry``, ``am_phase``, ``am_offset``, ``am_lock``,
        ``am_lane``, ``am_lane_valid``
      - out
      - 641
-     - 0
+     - 641
      - lane marker register to the skew partition
-     - 300
-     - 150
-     - 491
    * - ``ev_marker``, ``ev_miss``, ``ev_lock_loss``, ``ev_lane_err``
      - out
      - 641
-     - 0
+     - 641
      - lane event register to the top counters
-     - 300
-     - 641 with the sink
-     - in the top
-
-The read data leave the lane partition straight from the SRAM pins. The SRAM
-clock-to-output is 218 ps in its typical view and 240 ps with the 10% derate,
-and the wiring band from the SRAM pin channel to the east pins takes the
-remaining 120 ps of the lane's 360 ps.
+   * - ``scan_out``
+     - out
+     - 641
+     - 2,000
+     - last flop of a chain to the top's scan pin
 
 Skew partition
 --------------
 
-.. list-table:: ``dsk_skew`` (ps)
+.. list-table:: ``dsk_skew`` budgets (ps), min 0 in every mode
    :header-rows: 1
 
    * - Port
      - Dir
-     - Max
-     - Min
+     - ``func`` max
+     - ``shift`` max
      - Flat path
-     - Source
-     - Channel
-     - Sink
-   * - ``rd_addr``, ``rd_en``
-     - out
-     - 691
-     - 0
-     - skew read-address register to the lane capture register
-     - 250
-     - 150
-     - 541
+   * - ``clk``
+     - in
+     - clock, 941
+     - clock, 10,000
+     - 
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - held at 0
+     - held at 1
+     - constant in each mode, not timed
    * - ``rd_data``
      - in
      - 510
-     - 0
+     - 510
      - FIFO SRAM to the skew capture register
-     - 360
-     - 150
-     - 431
-   * - ``am_*`` marker events
+   * - ``am_seen``, ``am_entry``, ``am_phase``, ``am_offset``, ``am_lock``,
+       ``am_lane``, ``am_lane_valid``
      - in
      - 450
-     - 0
+     - 450
      - lane marker register to the skew partition
-     - 300
-     - 150
-     - 491
+   * - ``ts_count``, ``cfg_spacing``, ``cfg_skew_window``,
+       ``cfg_trig_enable``, ``cfg_trig_post``, ``cfg_trig_arm``,
+       ``hist_rd_req``, ``hist_rd_addr``, ``rst_n``
+     - in
+     - 500
+     - 500
+     - top timestamp, configuration, register logic and reset synchronizer
+       to the skew partition
+   * - ``scan_in``
+     - in
+     - 500
+     - 2,000
+     - top scan pin or chain to the skew partition
+   * - ``rd_addr``, ``rd_en``
+     - out
+     - 691
+     - 691
+     - skew read-address register to the lane capture register
    * - ``am_round_phase``
      - out
      - 691
-     - 0
+     - 691
      - skew round-phase register to all four lanes
-     - 250
-     - 250
-     - 441
-   * - ``ts_count``, ``cfg_*``, ``hist_rd_req``, ``hist_rd_addr``, ``rst_n``
-     - in
-     - 500
-     - 0
-     - top timestamp, configuration and register logic to the skew partition
-     - 300
-     - 200
-     - 441
-   * - ``st_*``, ``hist_rd_valid``, ``hist_rd_data``
+   * - ``st_deskewed``, ``st_trig_armed``, ``st_trig_fired``,
+       ``st_trig_cause``, ``st_hist_wr_ptr``, ``st_hist_trig_ptr``,
+       ``st_hist_stopped``, ``st_round_phase``, ``hist_rd_valid``,
+       ``hist_rd_data``
      - out
      - 641
-     - 0
+     - 641
      - skew status and history registers to the top register logic
-     - 300
-     - 641 with the sink
-     - in the top
-   * - ``dsk_*``, ``trig_*``
+   * - ``dsk_data``, ``dsk_valid``, ``dsk_am``, ``dsk_am_offset``,
+       ``trig_fire``, ``trig_cause``
      - out
      - 520
-     - 0
+     - 520
      - skew output register to the top's east pins
-     - 421
-     - 50
-     - 470 outside
+   * - ``scan_out``
+     - out
+     - 641
+     - 2,000
+     - last flop of a chain to the top's scan pin
 
 The skew partition forms the east side of the die, so its ``dsk_*`` and
 ``trig_*`` pins lie next to the top's east pins and the channel is short.
@@ -198,33 +316,40 @@ The skew partition forms the east side of the die, so its ``dsk_*`` and
 Read-address loop
 -----------------
 
-The loop described in the Bowfell-DSK specification, section Latency, takes
-three cycles and each of its two crossings is a single-cycle path of its own.
+The loop takes three cycles, and each of its two crossings is a
+single-cycle path of its own.
 
 .. list-table::
    :header-rows: 1
 
    * - Cycle
      - Path
-     - Budget
+     - Budget (ps)
    * - write slot
      - skew ``rd_addr`` register, channel, lane capture register
-     - 250 + 150 + 541
+     - 250 + 150 + 541 = 941
    * - read slot
      - lane capture register to the SRAM address pins
      - inside ``dsk_lane``
    * - next cycle
      - SRAM, wiring band, channel, skew capture register
-     - 360 + 150 + 431
+     - 360 + 150 + 431 = 941
 
-Scan ports
-----------
+Modes
+-----
 
-In functional mode the scan ports are timed on their clock like the other
-partition ports, with 500 ps in and 641 ps out. In shift mode both clocks
-run at 10,000 ps and the scan ports take 2,000 ps in and out. At the top,
-chains 0 to 21 are on ``clk`` and chain 22 is on ``mgmt_clk``, with the same
-budgets as the data and register ports of their clock.
+In ``shift`` both clocks run at 10,000 ps and the scan ports take 2,000 ps
+in and out. The functional ports keep their functional budgets in that
+mode, which the slow shift clock meets with room to spare. In both modes the
+constraints hold ``scan_en`` and ``scan_mode`` at a constant, 0 in ``func``
+and 1 in ``shift``. At the top, chains 0 to 21 are on ``clk`` and chain 22
+is on ``mgmt_clk``, with the budgets of the top's data and register ports in
+``func``.
+
+The layout repairs the hold of the partition inputs that come straight from
+top ports (``rx_data`` and ``scan_in``) against a minimum input delay of
+-30 ps rather than 0 ps. This is a margin of the layout for the top's deeper
+clock tree, and the budgets above stay as they are.
 
 Crossings and resets
 --------------------
@@ -233,5 +358,5 @@ The top's ``rst_n`` and ``mgmt_rst_n`` are asynchronous. Each is bounded to
 941 ps from its pin, without the clock latency, and has no hold check. Paths
 between ``clk`` and ``mgmt_clk`` are bounded to 941 ps in each direction in
 the same way, so the held request or answer data settle before the
-synchronized handshake is seen. The partitions' ``rst_n`` is the top's
-synchronized reset and is budgeted like any other input.
+synchronized handshake is seen. A partition's ``rst_n`` is the top's
+synchronized block reset and is budgeted like any other input.

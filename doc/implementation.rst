@@ -83,6 +83,52 @@ half a point.
      - 224.640
      - 306.180
 
+Size
+----
+
+The plan estimated 19,000 cells for the lane partition, 22,000 for the skew
+partition and 11,000 for the top's own logic, 52,000 unique cells and about
+109,000 placed with the four lane copies. ``SEARCH_OFFSETS`` is at its
+maximum of 25, and the synthesis of the frozen RTL (commit 76260cd), from
+which the layouts of runs r07 to r09 were built, measured the sizes below
+(``build/LEVEL/synth_vt.txt``). The estimate is corrected to these measured
+sizes, and no logic was added to reach a size. The lane partition is smaller
+than planned because its search and lane-number decode need fewer cells
+than estimated, as run r01 found. The outline follows from the measured
+area.
+
+.. list-table:: Cells by level
+   :header-rows: 1
+
+   * - Level
+     - Plan estimate
+     - Synthesis, commit 76260cd
+     - Routed, layouts of commit 91d20f8
+   * - ``dsk_lane``
+     - 19,000
+     - 11,648
+     - 15,901
+   * - ``dsk_skew``
+     - 22,000
+     - 24,864
+     - 38,668
+   * - ``bowfell_dsk`` (own cells)
+     - 11,000
+     - 9,963
+     - 22,017
+   * - unique
+     - 52,000
+     - 46,475
+     - 76,586
+   * - placed, four lane copies
+     - 109,000
+     - 81,419
+     - 124,289
+
+The routed counts include taps, hold and repair buffers, port buffers and
+the clock trees but no fill. Run r10 breaks the top's routed count down by
+class.
+
 RTL freeze
 ----------
 

@@ -20,7 +20,7 @@ Top-level ports
    * - ``clk``
      - in
      - 1
-     - 
+     - clock
      - west, middle
      - block clock, 1.0625 GHz, recovered from the line
    * - ``rst_n``
@@ -74,7 +74,7 @@ Top-level ports
    * - ``mgmt_clk``
      - in
      - 1
-     - 
+     - clock
      - north
      - register port clock, 100 MHz, asynchronous to ``clk``
    * - ``mgmt_rst_n``
@@ -122,32 +122,33 @@ Top-level ports
    * - ``scan_en``
      - in
      - 1
-     - 
+     - static
      - north
      - scan shift enable
    * - ``scan_mode``
      - in
      - 1
-     - 
+     - static
      - north
      - test mode, 1 during scan
    * - ``scan_in``
      - in
      - 23
-     - 
+     - ``clk``, bit 22 ``mgmt_clk``
      - north
      - chain inputs
    * - ``scan_out``
      - out
      - 23
-     - 
+     - ``clk``, bit 22 ``mgmt_clk``
      - north
      - chain outputs
 
 In functional operation ``scan_en`` and ``scan_mode`` are 0. Chains 0 to 15
 are the lane partitions' (four each, ``u_lane<k>`` on ``4k`` to ``4k+3``),
 16 to 19 the skew partition's, 20 and 21 the top's block-clock domain, and
-22 the top's ``mgmt_clk`` domain.
+22 the top's ``mgmt_clk`` domain. The RTL ties ``scan_out`` low and the
+layout stitches the chains.
 
 Register port
 -------------
@@ -155,43 +156,51 @@ Register port
 The requester raises ``mgmt_req`` with ``mgmt_we``, ``mgmt_addr`` and
 ``mgmt_wdata`` and holds all four until it sees ``mgmt_ack``, which is high
 for exactly one ``mgmt_clk`` cycle. ``mgmt_rdata`` is valid in that cycle
-(0 after a write). The requester then drops ``mgmt_req`` for at least one
-cycle before the next request; the port does not start a new access until it
-has seen ``mgmt_req`` low.
+and is 0 after a write and in every other cycle. The requester then drops
+``mgmt_req`` for at least one cycle before the next request. The port takes
+no new access until it has seen ``mgmt_req`` low, so one access is served at
+a time and no two accesses can meet.
 
-Registers at addresses below 0x0100 live in the ``mgmt_clk`` domain and
-answer within 3 ``mgmt_clk`` cycles. Every address from 0x0100 up, used or
-not, is served by the block-clock domain and are reached through a request/acknowledge handshake
-with two-stage synchronizers in each direction; an access takes about 4
-``mgmt_clk`` cycles with ``clk`` running.
+Registers at addresses below 0x0100 live in the ``mgmt_clk`` domain. The
+port answers them in the cycle after the edge that takes the request. Every
+address from 0x0100 up, used or not, is served by the block-clock domain
+through a request and acknowledge handshake with two-stage synchronizers in
+each direction. Such an access takes about 4 ``mgmt_clk`` cycles with
+``clk`` running at its rated frequency.
 
 An access to a block-domain register ends with the **error result**
 (``mgmt_rdata`` = 0xDEADDEAD, write not performed, ``MGMT_STATUS.ERROR``
-set) when:
+set) in these cases.
 
-* the block domain is in reset (``MGMT_STATUS.BLOCK_RESET`` is 1) when the
-  request is taken, or ``clk`` is seen stopped (``MGMT_STATUS.CLK_ALIVE`` is 0):
-  the access ends within 4 ``mgmt_clk`` cycles and a write never takes effect;
-* the block domain has not answered within 64 ``mgmt_clk`` cycles: the access
-  ends then. A write that timed out can still take effect if ``clk`` starts
-  again, so software should read the register back. A late answer is
-  discarded, and the port takes no new block-domain access until the
-  handshake is idle again; until then such accesses end with the error
-  result.
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - When the access ends
+   * - ``MGMT_STATUS.BLOCK_RESET`` is 1 or ``MGMT_STATUS.CLK_ALIVE`` is 0
+       when the port takes the request
+     - in the next cycle, and the write never takes effect
+   * - the handshake still holds a late answer from an access that timed
+       out
+     - in the next cycle
+   * - a block reset shows while the access waits for its answer
+     - as soon as ``BLOCK_RESET`` shows
+   * - no answer within 64 ``mgmt_clk`` cycles, for example because
+       ``clk`` stopped during the access
+     - after 64 cycles. A write that timed out can still take effect if
+       ``clk`` starts again, so software should read the register back. The
+       late answer is discarded.
 
 ``CLK_ALIVE`` falls within 32 ``mgmt_clk`` cycles after ``clk`` stops and
 rises within 32 cycles after it runs again. A ``clk`` slower than about
 200 MHz reads as stopped. ``mgmt_rst_n`` acts through its synchronizer, so
 an answer can still come in the first two ``mgmt_clk`` cycles after it
-falls. From then until its synchronizer releases, three cycles after it
-rises, the port ignores ``mgmt_req`` and keeps ``mgmt_ack`` low; a request
-held across the reset is served after it.
-When ``mgmt_rst_n`` is asserted during a block-domain access, the access is
-dropped without ``mgmt_ack``; a write already passed to the block domain
-may or may not take effect.
+falls. From then until its synchronizer releases, three cycles after it rises,
+the port ignores ``mgmt_req`` and keeps ``mgmt_ack`` low, and a request held
+across the reset is served after it.
 
-Addresses that no register uses read 0 and ignore writes. Writes to
-read-only registers are ignored. Reserved bits read 0.
+Addresses that no register uses read 0 and ignore writes, in both domains.
+Writes to read-only registers are ignored. Reserved bits read 0.
 
 Register map
 ------------
@@ -217,7 +226,7 @@ Register map
      - mgmt
      - [0] ``CLK_ALIVE`` (RO), [1] ``BLOCK_RESET`` (RO), [2] ``ERROR``
        (W1C, an access ended with the error result)
-     - 0 (bits 0 and 1 follow the block)
+     - 0x00000001, then bits 0 and 1 follow the block
    * - 0x0100
      - ``AM_SPACING``
      - RW
@@ -241,15 +250,16 @@ Register map
      - ``TRIG_ARM``
      - WO
      - block
-     - [0] write 1 to arm the trigger and restart history recording; reads 0
+     - [0] write 1 to arm the trigger and restart history recording. A write
+       with bit 0 at 0 does nothing. Reads 0.
      - 
    * - 0x0104
      - ``TRIG_STATUS``
      - RO
      - block
      - [0] armed, [1] fired since the last arm, [4:2] causes of the last
-       firing, [5] history stopped, [15:8] next history entry,
-       [23:16] next history entry when the trigger fired
+       firing (as ``trig_cause``), [5] history stopped, [15:8] next history
+       entry, [23:16] next history entry when the trigger fired
      - 0
    * - 0x0105
      - ``LOCK_STATUS``
@@ -281,7 +291,7 @@ Register map
      - WO
      - block
      - any write copies every counter and the timestamp into the snapshot
-       registers in one cycle
+       registers in one cycle. Reads 0.
      - 
    * - 0x0111
      - ``TS_LO``
@@ -317,54 +327,124 @@ Register map
      - ``LANE_ERRORS[i]``
      - RO
      - block
-     - [15:0] snapshot, lane errors (FIFO parity, after the parity change)
+     - [15:0] snapshot, FIFO parity errors. Always 0 in the base design,
+       counted after the parity change.
      - 0
    * - 0x0200 + 8e + k
      - ``HISTORY[e][k]``
      - RO
      - block
-     - history entry ``e`` (0 to 255): skew in bits of SerDes lane ``2k`` at
-       [15:0] and ``2k+1`` at [31:16]
+     - history entry ``e`` (0 to 255), word ``k`` (0 to 7), with the skew in bits of
+       SerDes lane ``2k`` at [15:0] and of lane ``2k+1`` at [31:16]
      - SRAM contents
 
 The timestamp is a free-running 48-bit count of ``clk`` cycles since the
 block reset ended. Counters count in the block domain, wrap at their width,
 and clear only with ``rst_n``. The snapshot registers clear with ``rst_n``.
+A skew entry of 0xFFFF marks a lane without an event in the round, and
+0xFFFE a skew that was saturated or out of capacity.
 
 Requests that meet
 ------------------
+
+The table gives the outcome for each pair of requests that can meet on one
+register or resource. Register-port accesses never meet one another, since
+the port serves one at a time. In the table, the cycle of a write is the
+``clk`` cycle in which the write acts on the block logic.
 
 .. list-table::
    :header-rows: 1
 
    * - Meeting
      - Outcome
-   * - ``CNT_SNAPSHOT`` write and a counter event in the same cycle
-     - the snapshot holds the count before that event
+   * - ``AM_SPACING``, ``SKEW_WINDOW`` or ``TRIG_CTRL`` write and a block
+       reset
+     - the reset wins and the register takes its reset value. No hardware
+       source ever writes these registers.
+   * - ``MGMT_STATUS.ERROR`` set by an access and cleared by a W1C write
+     - cannot meet, because both are ends of an access
+   * - ``AM_SPACING`` write while lanes search, confirm or are locked
+     - each lane uses the new spacing from its next prediction on. The
+       round timer takes the new value about 25 ``clk`` cycles after the
+       write and uses it from the next step on. A value that is not
+       ``25W + 5`` gives undefined lock and deskew, as the specification
+       says.
+   * - ``SKEW_WINDOW`` write and a round close
+     - the close judges the window in use in its cycle. A write in that
+       cycle counts from the next close.
+   * - ``TRIG_CTRL`` enable write and a cause in the same cycle
+     - the cause is judged with the enables before the write
+   * - ``TRIG_CTRL`` write while the history counts post-trigger rounds
+     - the new ``POST`` is compared with the rounds already counted. A value
+       at or below that count stops the history at once.
    * - ``TRIG_ARM`` write and a trigger cause in the same cycle
-     - judged against the state before the write: a disarmed trigger arms
-       and does not fire for that cause; an armed one fires and is armed
-       again, with ``fired`` cleared
+     - judged against the state before the write. A disarmed trigger arms
+       and does not fire for that cause. An armed one fires and is armed
+       again, with ``fired`` cleared.
+   * - a cause while the trigger is disarmed
+     - dropped. A later arm does not see it.
    * - two causes in one cycle
      - one firing, ``trig_cause`` shows both
+   * - ``TRIG_ARM`` write in the cycle after a firing, when ``trig_fire`` is
+       1
+     - the trigger is armed and the history keeps recording, as if that
+       firing had not been. ``TRIG_STATUS`` still names the firing's
+       causes and entry.
+   * - ``TRIG_ARM`` write while the history is stopped or counting
+     - recording restarts at the next snapshot. The ring is not cleared.
+   * - firing and a round close in the same cycle
+     - the closing round counts as the first post-trigger round, so with
+       ``POST`` at 0 its snapshot is written and the history then stops
    * - history read and a snapshot write
-     - the write first; the read returns after it, with the new snapshot if
-       it reads that entry
-   * - ``AM_SPACING`` write while lanes are locked
-     - each lane uses the new spacing from its next prediction on
-   * - ``TRIG_CTRL`` write while the history counts post-trigger rounds
-     - the new ``POST`` is compared with the rounds already counted
-   * - register-port access during ``rst_n``
-     - error result at once, never performed
-   * - ``mgmt_rst_n`` during a block-domain access
-     - dropped without acknowledge; a write may or may not be performed
+     - the write first. The read returns after it, with the new snapshot if
+       it reads that entry.
+   * - history read and a stopped history
+     - served as usual. Reads never change the ring.
+   * - ``CNT_SNAPSHOT`` write and a counter event in the same cycle
+     - the snapshot holds the count before that event
+   * - counter, ``TS_LO`` or ``TS_HI`` read while the counts run
+     - the read returns the snapshot, which only ``CNT_SNAPSHOT`` and
+       ``rst_n`` change, so ``TS_LO`` and ``TS_HI`` always belong together
+   * - ``CNT_SNAPSHOT`` write and a block reset
+     - the reset wins and the snapshot registers clear
+   * - ``LOCK_STATUS`` or ``LANE_MAP_*`` read while lanes change
+     - each register is sampled in one cycle, a few cycles after the
+       request reaches the block domain. ``LANE_MAP_LO``, ``LANE_MAP_HI``
+       and ``LANE_MAP_VALID`` are separate reads and can show different
+       moments.
+   * - a lane losing lock and its number changing in the same cycle
+     - a lost-lock cause only. A change counts as a lane-map change only
+       while the lane stays locked.
+   * - register-port access while ``rst_n`` is active
+     - error result in the cycle after the request is taken, never
+       performed
+   * - ``rst_n`` asserted during a block-domain access
+     - either the answer, if its acknowledge was already crossing (a read
+       then carries the word that was read), or the error result once
+       ``BLOCK_RESET`` shows. A write that reached the block domain first
+       is undone by the reset.
+   * - ``mgmt_rst_n`` asserted during a block-domain access
+     - dropped without acknowledge. A write already passed to the block
+       domain may or may not be performed.
+   * - ``rst_n`` and ``mgmt_rst_n`` together, or overlapping
+     - each clears its own domain. If ``mgmt_rst_n`` ends first, block
+       accesses end with the error result until the block leaves reset.
+   * - request held across ``mgmt_rst_n``
+     - served after the port's reset ends
+   * - ``clk`` stops during a block-domain access
+     - the access ends with the error result after 64 ``mgmt_clk`` cycles.
+       Later block accesses are refused at once until ``CLK_ALIVE`` and the
+       handshake recover.
 
 Partition ports
 ---------------
 
 The partitions connect only through the top. Vectors of the skew partition
-are in SerDes lane order; a lane partition's are its four lanes, local lane
-``l`` being SerDes lane ``4k + l``.
+are in SerDes lane order. A lane partition's vectors hold its four lanes,
+local lane ``l`` being SerDes lane ``4k + l``, and a per-lane field ``f``
+bits wide sits at ``[f(l+1)-1:fl]``. Every output is driven from a register
+except ``rd_data``, which comes straight from the SRAM pins, and ``scan_out``,
+which the RTL ties low.
 
 .. list-table:: ``dsk_lane``
    :header-rows: 1
@@ -373,18 +453,27 @@ are in SerDes lane order; a lane partition's are its four lanes, local lane
      - Dir
      - Width
      - Description
-   * - ``clk``, ``rst_n``
+   * - ``clk``
      - in
      - 1
-     - block clock; synchronized block reset from the top
-   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
-     - 
-     - 1, 1, 4, 4
-     - scan
+     - block clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronized block reset from the top, active low, re-registered two
+       stages deep inside
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1 each
+     - scan shift enable and test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - chains ``4k`` to ``4k+3``
    * - ``rx_data``
      - in
      - 100
-     - four SerDes lanes
+     - SerDes lanes ``4k`` to ``4k+3``, 25 bits each
    * - ``cfg_spacing``
      - in
      - 22
@@ -392,11 +481,16 @@ are in SerDes lane order; a lane partition's are its four lanes, local lane
    * - ``am_round_phase``
      - in
      - 3
-     - round phase from ``u_skew``
-   * - ``rd_addr``, ``rd_en``
+     - the lanes' copy of the round phase from ``u_skew``, which steps two
+       cycles before the round phase does
+   * - ``rd_addr``
      - in
-     - 32, 4
-     - read address and enable per lane, captured once before the SRAM
+     - 32
+     - FIFO read entry, 8 bits per lane, captured once before the SRAM
+   * - ``rd_en``
+     - in
+     - 4
+     - FIFO read enable per lane, captured with ``rd_addr``
    * - ``rd_data``
      - out
      - 204
@@ -405,22 +499,38 @@ are in SerDes lane order; a lane partition's are its four lanes, local lane
      - out
      - 4
      - marker event pulse
-   * - ``am_entry``, ``am_phase``, ``am_offset``
+   * - ``am_entry``
      - out
-     - 32, 4, 20
-     - entry, word phase and realign offset of the event
+     - 32
+     - FIFO entry that receives the marker word, 8 bits per lane
+   * - ``am_phase``
+     - out
+     - 4
+     - word phase of the marker word in its entry
+   * - ``am_offset``
+     - out
+     - 20
+     - realign offset R, 5 bits per lane
    * - ``am_lock``
      - out
      - 4
      - lock state
-   * - ``am_lane``, ``am_lane_valid``
+   * - ``am_lane``
      - out
-     - 16, 4
-     - reported lane number and its valid flag
-   * - ``ev_marker``, ``ev_miss``, ``ev_lock_loss``, ``ev_lane_err``
+     - 16
+     - reported lane number, 4 bits per lane
+   * - ``am_lane_valid``
+     - out
+     - 4
+     - reported lane number is valid
+   * - ``ev_marker``, ``ev_miss``, ``ev_lock_loss``
      - out
      - 4 each
-     - counter event pulses; ``ev_lane_err`` is 0 until the parity change
+     - counter event pulses
+   * - ``ev_lane_err``
+     - out
+     - 4
+     - FIFO parity error pulse. Tied low in the base design.
 
 .. list-table:: ``dsk_skew``
    :header-rows: 1
@@ -429,44 +539,106 @@ are in SerDes lane order; a lane partition's are its four lanes, local lane
      - Dir
      - Width
      - Description
-   * - ``clk``, ``rst_n``, scan
-     - 
-     - 
-     - as ``dsk_lane``
-   * - ``rd_addr``, ``rd_en``, ``rd_data``
-     - out, out, in
-     - 128, 16, 816
-     - FIFO read ports of the 16 lanes
-   * - ``am_*``
+   * - ``clk``, ``rst_n``
      - in
-     - 
-     - marker events of the 16 lanes
+     - 1 each
+     - as ``dsk_lane``
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1 each
+     - scan shift enable and test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - chains 16 to 19
+   * - ``rd_addr``
+     - out
+     - 128
+     - FIFO read entry of the 16 lanes
+   * - ``rd_en``
+     - out
+     - 16
+     - FIFO read enable of the 16 lanes
+   * - ``rd_data``
+     - in
+     - 816
+     - FIFO read data of the 16 lanes, captured at the west edge
+   * - ``am_seen``, ``am_phase``, ``am_lock``, ``am_lane_valid``
+     - in
+     - 16 each
+     - marker events and lane state of the 16 lanes
+   * - ``am_entry``
+     - in
+     - 128
+     - entries of the marker events
+   * - ``am_offset``
+     - in
+     - 80
+     - realign offsets
+   * - ``am_lane``
+     - in
+     - 64
+     - reported lane numbers
    * - ``am_round_phase``
      - out
      - 3
-     - round phase to the lane partitions
+     - the lanes' copy of the round phase
    * - ``ts_count``
      - in
      - 18
      - timestamp, low bits
-   * - ``cfg_spacing``, ``cfg_skew_window``, ``cfg_trig_enable``,
-       ``cfg_trig_post``, ``cfg_trig_arm``
+   * - ``cfg_spacing``, ``cfg_skew_window``
      - in
-     - 22, 16, 3, 8, 1
-     - configuration; ``cfg_trig_arm`` is a one-cycle pulse
-   * - ``st_*``
+     - 22, 16
+     - ``AM_SPACING``, ``SKEW_WINDOW``
+   * - ``cfg_trig_enable``, ``cfg_trig_post``
+     - in
+     - 3, 8
+     - ``TRIG_CTRL`` fields
+   * - ``cfg_trig_arm``
+     - in
+     - 1
+     - one-cycle pulse on a ``TRIG_ARM`` write of 1
+   * - ``st_deskewed``
      - out
-     - 
-     - trigger, history, deskew and round-phase status for the registers
-   * - ``hist_rd_req``, ``hist_rd_addr``
+     - 1
+     - ``dsk_valid``
+   * - ``st_trig_armed``, ``st_trig_fired``, ``st_trig_cause``
+     - out
+     - 1, 1, 3
+     - ``TRIG_STATUS`` bits 0, 1 and 4:2
+   * - ``st_hist_wr_ptr``, ``st_hist_trig_ptr``
+     - out
+     - 8 each
+     - next history entry, and the one when the trigger fired
+   * - ``st_hist_stopped``
+     - out
+     - 1
+     - history stopped
+   * - ``st_round_phase``
+     - out
+     - 3
+     - round phase for ``LOCK_STATUS``
+   * - ``hist_rd_req``
      - in
-     - 1, 11
-     - history read request pulse, ``{entry, word}``
+     - 1
+     - history read request pulse
+   * - ``hist_rd_addr``
+     - in
+     - 11
+     - ``{entry, word}``, entry in bits 10:3
    * - ``hist_rd_valid``, ``hist_rd_data``
      - out
      - 1, 32
      - history read answer pulse and word
-   * - ``dsk_*``, ``trig_*``
+   * - ``dsk_data``, ``dsk_valid``, ``dsk_am``, ``dsk_am_offset``
      - out
-     - 
-     - the top's east ports, driven from registers
+     - 400, 1, 1, 5
+     - the top's east ports of the same names
+   * - ``trig_fire``, ``trig_cause``
+     - out
+     - 1, 3
+     - the top's east ports of the same names
+
+The ECO adds FIFO parity inside ``dsk_lane`` and drives ``ev_lane_err``. The
+ports, their widths and their budgets stay as above.
