@@ -16,9 +16,13 @@ const
   SPREAD : 5 * CAPACITY + 9;
   MOVES : 10;
 
+  -- largest skew of a calm line, in 5-bit steps
+  CALM_SPREAD : 5 * CAPACITY - 4;
+
   -- rules of the specification, each turned off only by a variant or fault target
   MISPHASE_CHECK : true;
   MOVING_TIMER : true;
+  PHASE_TIMER : true;
   MOVED_STEP_HOLDS_PHASE : true;
   MOVED_STEP_JUDGES : false;
   DROP_STAMPS : true;
@@ -33,6 +37,7 @@ const
 
   -- checks, readings and faults, changed only by the variant and fault targets
   MOVE_KEEPS_LOCK : true;
+  MOVE_ONCE : true;
   CALM_LIVENESS : true;
   CALM_LOSS_COUNTS : false;
   DECODE_ERRORS : false;
@@ -94,6 +99,7 @@ var
   step_in : timer_t;
   carry : fifth_t;
   moved_step : boolean;
+  moved_latest : lane_t;
   step_miss : boolean;
   round_phase : fifth_t;
   stamp : array [lane_t] of stamp_r;
@@ -212,7 +218,7 @@ end;
 -- The line can settle with lane i at spread d and number n: skew within capacity, numbers apart
 function settled(i : lane_t; d : spread_t; n : number_t) : boolean;
 begin
-  if d < 4 - 5 * CAPACITY | d > 5 * CAPACITY - 4 then
+  if d < -CALM_SPREAD | d > CALM_SPREAD then
     return false;
   endif;
   if lane[i].slipped | lane[LANES - 1 - i].slipped | lane[LANES - 1 - i].may_move then
@@ -269,6 +275,7 @@ begin
     step_miss := false;
   endif;
   am_lock[i] := true;
+  undefine moved_latest;
 end;
 
 procedure skew_event(i : lane_t; q : fifth_t; early : boolean);
@@ -311,6 +318,7 @@ begin
     error "lock loss from a lane that is not locked";
   endif;
   am_lock[i] := false;
+  undefine moved_latest;
   moved_in_phase[i] := false;
 
   drop_output();
@@ -329,6 +337,7 @@ begin
     undefine step_in;
     undefine carry;
     undefine moved_step;
+    undefine moved_latest;
     undefine step_miss;
     if DROP_STAMPS then
       undefine stamp;
@@ -350,6 +359,7 @@ var
   moving : boolean;
   judged : boolean;
   hold : boolean;
+  phase : fifth_t;
 begin
   -- drop the events of a round that a moved step ends
   -- Its close leaves the output, the setting and the timer as they are, and a lane's event there moves nothing.
@@ -438,11 +448,33 @@ begin
     undefine setting;
   endif;
 
+  -- step the phase unless a moved step ends the round
+  -- A moved step leaves the phase as it is, so a lane meets one phase step between two of its markers.
+  hold := moved_step & MOVED_STEP_HOLDS_PHASE;
+  if hold then
+    phase := round_phase;
+  else
+    phase := (round_phase + 1) % 5;
+  endif;
+
   -- move the timer when the latest event came within the guard of the step
   moving := false;
   if MOVING_TIMER & found then
     moving := stamp[latest].time < GUARD;
   endif;
+  -- check that a group is moved once
+  -- The lane that was latest at the last move, with no lock or loss since, must not be moved again.
+  if judged then
+    if MOVE_ONCE & moving & !isundefined(moved_latest) then
+      assert moved_latest != latest "timer moves one group twice";
+    endif;
+    if moving then
+      moved_latest := latest;
+    else
+      undefine moved_latest;
+    endif;
+  endif;
+
   -- move the timer from the step when a lane failed the misphase check in the step cycle (candidate rule)
   if step_miss & judged then
     step_in := HALF;
@@ -465,17 +497,22 @@ begin
         endif;
       endfor;
     endif;
+  elsif PHASE_TIMER then
+    -- time the next round by its phase
+    -- The round of phase 4 takes one cycle more, as a locked lane's realigned marker word does across the step into phase 0.
+    if phase = 4 then
+      step_in := WORDS + 1;
+    else
+      step_in := WORDS;
+    endif;
   else
+    -- time the next round in bits, carrying the remainder (earlier rule)
     step_in := (FIFTHS - carry + 4) / 5;
     carry := carry + 5 * step_in - FIFTHS;
   endif;
 
   -- open the next round
-  -- A moved step leaves the phase as it is, so a lane meets one phase step between two of its markers.
-  hold := moved_step & MOVED_STEP_HOLDS_PHASE;
-  if !hold then
-    round_phase := (round_phase + 1) % 5;
-  endif;
+  round_phase := phase;
   moved_step := moving | (step_miss & judged);
   step_miss := false;
   if FAULT != 4 then
@@ -611,7 +648,7 @@ ruleset d : spread_t; f : fifth_t; settle : boolean do
   startstate "reset"
   begin
     spread := d;
-    calm := settle & d >= 4 - 5 * CAPACITY & d <= 5 * CAPACITY - 4;
+    calm := settle & d >= -CALM_SPREAD & d <= CALM_SPREAD;
     for j : lane_t do
       lane[j].state := SEARCH;
       undefine lane[j].realign;
@@ -631,6 +668,7 @@ ruleset d : spread_t; f : fifth_t; settle : boolean do
     undefine step_in;
     undefine carry;
     undefine moved_step;
+    undefine moved_latest;
     undefine step_miss;
     round_phase := 0;
     undefine stamp;

@@ -6,9 +6,11 @@ MURPHI_RUN = MURPHI_BUILD=$(MURPHI_BUILD) MURPHI_SUMMARY=$(MURPHI_BUILD)/$@.txt 
 MESSAGES := $(MURPHI_DIR)/dsk_messages.m
 READ_LOOP := $(MURPHI_DIR)/dsk_read_loop.m
 MAP_RUN := DECODE_ERRORS=true SPREAD=0 MOVES=1
-STEADY := CALM_LOSS_COUNTS=true CALM_FALLS=1
-OLD_PHASE := MISPHASE_CHECK=false MOVING_TIMER=false CLOSING_ROUND=false SECOND_NOT_GOOD=true CALM_FALLS=1
+STEADY := CALM_LOSS_COUNTS=true
+BIT_TIMER := PHASE_TIMER=false CALM_LOSS_COUNTS=true CALM_FALLS=1
+OLD_PHASE := PHASE_TIMER=false MISPHASE_CHECK=false MOVING_TIMER=false CLOSING_ROUND=false SECOND_NOT_GOOD=true CALM_FALLS=1
 HALF_SPREAD := "SPREAD=5 * HALF + 4"
+WIDE_CALM := "CALM_SPREAD=5 * CAPACITY - 2"
 
 # Count the verdicts of the given summaries
 # Every run writes one line, so a summary that is missing counts as a failure.
@@ -49,11 +51,15 @@ model-variants:
 	-$(MURPHI_RUN) messages_half $(MESSAGES) pass $(HALF_SPREAD)
 	-$(MURPHI_RUN) messages_new_round $(MESSAGES) pass CLOSING_ROUND=false
 	-$(MURPHI_RUN) messages_guard_capacity $(MESSAGES) pass GUARD=CAPACITY
-	-$(MURPHI_RUN) messages_guard_short $(MESSAGES) "deskewed again once the line is calm" "GUARD=CAPACITY - 1"
-	-$(MURPHI_RUN) messages_guard_half $(MESSAGES) pass GUARD=HALF
-	-$(MURPHI_RUN) messages_guard_over $(MESSAGES) pass "GUARD=HALF + 1"
-	-$(MURPHI_RUN) messages_guard_past $(MESSAGES) "out-of-range value into step_in" "GUARD=HALF + 2"
-	-$(MURPHI_RUN) messages_step_miss $(MESSAGES) pass STEP_MISS_MOVES=true $(STEADY)
+	-$(MURPHI_RUN) messages_calm_wide $(MESSAGES) pass $(WIDE_CALM) $(STEADY)
+	-$(MURPHI_RUN) messages_guard_short $(MESSAGES) "deskewed again once the line is calm" "GUARD=CAPACITY - 1" $(WIDE_CALM)
+	-$(MURPHI_RUN) messages_guard_short_calm $(MESSAGES) pass "GUARD=CAPACITY - 1"
+	-$(MURPHI_RUN) messages_guard_below_half $(MESSAGES) pass "GUARD=HALF - 1"
+	-$(MURPHI_RUN) messages_guard_half_twice $(MESSAGES) "timer moves one group twice" GUARD=HALF
+	-$(MURPHI_RUN) messages_guard_half $(MESSAGES) pass GUARD=HALF MOVE_ONCE=false
+	-$(MURPHI_RUN) messages_guard_over $(MESSAGES) pass "GUARD=HALF + 1" MOVE_ONCE=false
+	-$(MURPHI_RUN) messages_guard_past $(MESSAGES) "out-of-range value into step_in" "GUARD=HALF + 2" MOVE_ONCE=false
+	-$(MURPHI_RUN) messages_step_miss $(MESSAGES) pass STEP_MISS_MOVES=true $(BIT_TIMER)
 	-$(MURPHI_RUN) messages_slip $(MESSAGES) "deskewed reads take out the skew of the line" SLIP_LOCKED=true
 	-$(MURPHI_RUN) messages_wide $(MESSAGES) "good round holds markers of different rounds" "SPREAD=5 * WORDS"
 	$(call murphi_tally,$(MURPHI_BUILD)/$@.txt)
@@ -68,6 +74,7 @@ model-faults:
 	-$(MURPHI_RUN) messages_old_phase $(MESSAGES) "good round holds a marker that is not at bit 5p" $(OLD_PHASE)
 	-$(MURPHI_RUN) messages_old_phase_half $(MESSAGES) "good round holds a marker that is not at bit 5p" $(OLD_PHASE) $(HALF_SPREAD)
 	-$(MURPHI_RUN) messages_no_misphase_check $(MESSAGES) "good round holds a marker that is not at bit 5p" MISPHASE_CHECK=false SECOND_NOT_GOOD=true
+	-$(MURPHI_RUN) messages_steady_bit_timer $(MESSAGES) "falls too often on a calm line, by a loss of lock" $(BIT_TIMER)
 	-$(MURPHI_RUN) messages_fixed_timer $(MESSAGES) "falls too often on a calm line, at a close" MOVING_TIMER=false
 	-$(MURPHI_RUN) messages_stale $(MESSAGES) "good round holds markers of different rounds" DROP_STAMPS=false
 	-$(MURPHI_RUN) messages_map_kept $(MESSAGES) "deskewed map follows the reported numbers" $(MAP_RUN) MAP_DROP=false
