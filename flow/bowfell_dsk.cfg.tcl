@@ -81,6 +81,8 @@ set launch_fences {}
 # Scan chains by scan_in bit and clock
 set scan_chains {20 clk 21 clk 22 mgmt_clk}
 set chain_band 4.32
+# Stitch the flops of each clock gate together, since the counters' gated groups cost shift hold buffers
+set chain_groups_by_clock_net 1
 
 # Spare cells
 set spare_cells {}

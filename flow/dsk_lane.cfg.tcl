@@ -37,6 +37,8 @@ set launch_fences {}
 # Scan chains by scan_in bit and clock
 set scan_chains {0 clk 1 clk 2 clk 3 clk}
 set chain_band 4.32
+# Stitch by place alone
+set chain_groups_by_clock_net 0
 
 # Spare cells per memory for the parity change, by name, cell and count
 set spare_cells {xor XOR2x2 4 buffer BUFx2 2 flop DFFHQNx1 2}

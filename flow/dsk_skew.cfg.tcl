@@ -55,6 +55,8 @@ set launch_band 8.64
 # Scan chains by scan_in bit and clock
 set scan_chains {0 clk 1 clk 2 clk 3 clk}
 set chain_band 4.32
+# Stitch by place alone
+set chain_groups_by_clock_net 0
 
 # Spare cells
 set spare_cells {}

@@ -129,6 +129,24 @@ dict for {clock bits} $chains_of {
     set half [expr {[llength $strip] / 2}]
     set path [concat [serpentine [lrange $strip 0 [expr {$half - 1}]] $chain_band 1] \
       [serpentine [lrange $strip $half end] $chain_band 0]]
+
+    # Keep the flops of one clock net together where the level asks for it
+    # A shift hop between a gated and a free branch of the tree needs hold buffers, so each group is stitched whole where the path first meets it.
+    if {$chain_groups_by_clock_net} {
+      set members {}
+      foreach flop $path {
+        dict lappend members [[[lindex $flop 0] findITerm CLK] getNet] $flop
+      }
+      set grouped {}
+      foreach flop $path {
+        set key [[[lindex $flop 0] findITerm CLK] getNet]
+        if {[dict exists $members $key]} {
+          set grouped [concat $grouped [dict get $members $key]]
+          dict unset members $key
+        }
+      }
+      set path $grouped
+    }
     set insts [lmap flop $path {lindex $flop 0}]
     set last [expr {[llength $insts] - 1}]
     for {set j $last} {$j > 0 && [is_first_stage [lindex $insts $j]]} {incr j -1} {}

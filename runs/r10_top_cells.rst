@@ -173,3 +173,50 @@ What was not done
   at this stage. A smaller hold margin on the global routes, or an output
   reference at the skew partition's own clock arrival, would each have to
   be tried and then signed off again.
+
+Scan hops fixed at the cause (r10b)
+-----------------------------------
+
+The stitching ordered each strip of flops by place alone, so consecutive
+flops of the counters alternated between clock gates, and every hop from a
+free branch of the tree to a gated one needed hold buffers in shift mode.
+The top now stitches the flops of each clock net together, where the path
+first meets the group (``chain_groups_by_clock_net`` in the top's layout
+settings). The partitions keep stitching by place: in a trial on the lane
+partition the grouping saved 40 of 2,990 hold buffers, and the skew
+partition's clock tree then missed its common target (318 ps against
+300 ps), so they were left as they were.
+
+Run r10b laid the three levels out again from the RTL of commit 76260cd
+with this change alone, in a scratch build folder, and counted the top with
+``scripts/cell_classes.py --holds``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - r09 layouts (91d20f8)
+     - r10b
+   * - hold buffers
+     - 1,909
+     - 603
+   * - hold buffers on scan inputs
+     - 1,067
+     - 82
+   * - hold buffers before output ports
+     - 645
+     - 0
+   * - repair cells
+     - 1,974
+     - 2,075
+   * - own cells, no fill
+     - 22,017
+     - 20,862
+   * - SS setup / FF hold after detailed route
+     - +44.8 / +9.9 ps
+     - +54.7 / +9.1 ps
+
+The row-end taps of the port bands (4,311 of the 6,881 taps) stay: each
+row of a band is its own segment between the die edge and a partition, and
+every segment needs its two end caps. They hold no logic and draw no
+switching power.
