@@ -87,3 +87,11 @@ max = 64
 [[goal]]
 figure = "bench_parity_errors_clean"
 max = 0
+
+[[goal]]
+figure = "bench_parity_output_gaps"
+max = 0
+
+[[goal]]
+figure = "bench_parity_latency_cycles"
+max = 13
