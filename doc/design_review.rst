@@ -203,3 +203,56 @@ care as a review's.
      - minor at the standard spacing
      - Stated as a limit; no link has such a skew at the standard spacing.
      - Specification, Deskewed output.
+
+Reading of the landed design
+----------------------------
+
+These cases came from a reading of the RTL and the specification at the RTL
+freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-21
+     - CM3 to CM5 were taken as 0xB6, 0x65 and 0xD9, but the standard's are
+       0x65, 0xB5 and 0xD9. A clean marker then differs in 3 of the 12
+       common nibbles, at the edge of the tolerance, so one more wrong bit in
+       any other common nibble makes it a miss and three such markers in a
+       row lose lock. The unique bytes were a stand-in code, so no real
+       lane's UM0 to UM5 decoded and the lane map never became valid on real
+       traffic.
+     - serious
+     - CM0 to CM5 and the 16 UM0 to UM5 patterns of IEEE 802.3 Clause 119,
+       Table 119-2, in ``dsk_pkg``; the decode tries each lane number's
+       pattern from that table. Any two patterns differ in at least 8 of 12
+       nibbles, so 3 wrong nibbles still decode to one number.
+     - Every bench run, since the lane source sends the standard's
+       patterns; ``test=line_errors`` for wrong common and unique nibbles.
+   * - DR-22
+     - The timer stepped in the cycle in which a count of 25 bits a cycle
+       passed the step point, while a locked lane's realigned marker word
+       comes W cycles after the one before, and W + 1 from phase 4 to
+       phase 0. The two round to cycles at different points, so a lane
+       within about a cycle after a step meets the step cycle once in five
+       rounds, fails the misphase check and locks again every five rounds
+       (the message model's steady run). Also, a lane checked its phase some
+       cycles before its event reached the skew partition, so a lane whose
+       check fell within that delay of a step checked one phase and was
+       stamped in the other round.
+     - serious
+     - A round lasts W cycles, and W + 1 while the phase is 4, so every
+       locked lane keeps its distance from the step. The lanes receive a
+       copy of the phase that steps two cycles ahead of the round phase and
+       check against the phase of the cycle in which their event arrives.
+       An assertion in the timer checks the copy. A lane at the one place
+       that fits no realign offset can still lock again a few times, until
+       its event in the step cycle moves the timer.
+     - Message model; the timer's assertion on the copy in every bench run;
+       ``test=round_phase`` for the misphase check. No bench run places a
+       group just after a step.

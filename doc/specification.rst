@@ -67,28 +67,81 @@ at bit ``o`` of word ``k``.
      - Value
      - Use
    * - CM0 to CM5
-     - 0x9A, 0x4A, 0x26, 0xB6, 0x65, 0xD9
+     - 0x9A, 0x4A, 0x26, 0x65, 0xB5, 0xD9
      - common to all lanes; searched and checked
    * - UP0, UP1, UP2
      - any
      - never examined
-   * - UM0, UM1, UM2
-     - ``{UM2, UM1, UM0} = {6{n}} XOR 0x96C3A5`` for lane number ``n``
-     - lane number
-   * - UM3, UM4, UM5
-     - bitwise complement of UM0, UM1, UM2
+   * - UM0 to UM5
+     - the pattern of the lane number, in the table below
      - lane number
 
-The unique bytes in this revision follow the standard's layout, but their
-values are a stand-in code in which lane numbers differ in all 12 nibbles.
-The standard's own 16 patterns could not be typed in here. They are held in
-``dsk_pkg`` and must be replaced before the block meets real traffic; this is
-listed as an open item in the README.
+CM3 to CM5 are the bitwise complement of CM0 to CM2, and UM3 to UM5 that of
+UM0 to UM2. The values are those of IEEE 802.3, Clause 119, Table 119-2,
+400GBASE-R alignment marker encodings, and ``dsk_pkg`` holds them.
+
+.. list-table:: Unique bytes of each PCS lane number
+   :header-rows: 1
+
+   * - Lane number
+     - UM0, UM1, UM2 (hex)
+     - UM3, UM4, UM5 (hex)
+   * - 0
+     - 01 71 F3
+     - FE 8E 0C
+   * - 1
+     - 5A DE 7E
+     - A5 21 81
+   * - 2
+     - 3E F3 56
+     - C1 0C A9
+   * - 3
+     - 86 80 D0
+     - 79 7F 2F
+   * - 4
+     - 2A 51 F2
+     - D5 AE 0D
+   * - 5
+     - 12 4F D1
+     - ED B0 2E
+   * - 6
+     - 42 9C A1
+     - BD 63 5E
+   * - 7
+     - D6 76 5B
+     - 29 89 A4
+   * - 8
+     - E1 73 75
+     - 1E 8C 8A
+   * - 9
+     - 71 C4 3C
+     - 8E 3B C3
+   * - 10
+     - 95 EB D8
+     - 6A 14 27
+   * - 11
+     - 22 66 38
+     - DD 99 C7
+   * - 12
+     - A2 F6 95
+     - 5D 09 6A
+   * - 13
+     - 31 97 C3
+     - CE 68 3C
+   * - 14
+     - CA FB A6
+     - 35 04 59
+   * - 15
+     - A6 BA 79
+     - 59 45 86
 
 A marker is **valid** when at most 3 of the 12 nibbles of CM0 to CM5 differ
 from the common values (the tolerance of Clause 119 for the common marker).
 Its lane number is **decoded** as ``n`` when at most 3 of the 12 nibbles of
-UM0 to UM5 differ from the pattern of ``n``; otherwise it is unknown.
+UM0 to UM5 differ from the pattern of ``n``; otherwise it is unknown. Any two
+patterns differ in at least 8 of their 12 nibbles, so a pattern with 3 wrong
+nibbles still decodes to exactly one lane number. With 4 wrong nibbles it may
+be unknown but is never taken for another number; with 5 or more it can be.
 
 The markers of one lane are ``AM_SPACING`` bits apart, by default
 2,785,280 = 8192 codewords x 5,440 bits / 16 lanes. That is 111,411 words
@@ -170,45 +223,87 @@ another while it stays locked.
 Realignment and the round phase
 -------------------------------
 
-The round phase ``am_round_phase`` (0 to 4) is one counter in ``u_skew``.
-While no lane is locked it holds its value, its spacing timer is stopped and
-the open round is discarded. When the first lane locks, the timer restarts so
-that the phase steps ``floor(AM_SPACING / 50)`` cycles later (half a spacing)
-and then once every spacing (counted in bits, 25 per cycle, so five steps
-take exactly ``5 x AM_SPACING / 25`` cycles). A step therefore falls midway
-between two marker rounds.
+The round phase (0 to 4) is one counter in ``u_skew``. While no lane is
+locked it holds its value, its spacing timer is stopped and the open round
+is discarded. When the first lane locks, the timer restarts so that the
+phase steps ``floor(AM_SPACING / 50)`` cycles later (half a spacing). From
+then on a round lasts ``W`` cycles, where ``AM_SPACING = 25W + 5``, and
+``W + 1`` cycles while the phase is 4.
+
+The rule follows from the realigned words. With R fixed, the marker of phase
+``p`` starts at bit ``5p`` of its realigned word, and the next marker lies
+``25W + 5`` bits later, at bit ``5(p + 1)`` of the realigned word ``W``
+later. From the marker of phase 4 to that of phase 0 the 5 bits carry into a
+whole word, and the realigned marker word comes ``W + 1`` words later. The
+rounds advance in the same way, so five rounds take ``5W + 1 = 5 x
+AM_SPACING / 25`` cycles, and a locked lane's realigned marker word keeps
+the same distance in cycles from the step that opens its round in every
+round. A lane in phase therefore never sees its markers change sides of a
+step. A step falls about midway between two marker rounds.
 
 The lane that started the timer can lose lock and leave the others near a
-step, where a marker can fall on either side from one round to the next. So
-the timer is moved: when the latest event of a closing round came less than
-540 cycles (the capacity of 508 words and 32 more) before the step that
-closes it, the next step comes half a spacing after that event rather than
-one spacing after this step. The guard must cover the capacity, because a
-group of lanes within capacity that straddles a step is seen only by its
-part before the step; and it must stay below half the shortest spacing
-(600 cycles), so that a group moved once is never moved again.
+step. So the timer is moved: when the latest event of a closing round came
+less than 540 cycles (the capacity of 508 words and 32 more) before the step
+that closes it, the next step comes ``floor(AM_SPACING / 50)`` cycles after
+that event rather than one round after this step. The guard must cover the
+capacity, because a group of lanes within capacity that straddles a step is
+seen only by its part before the step; and it must stay at least one cycle below half
+the shortest spacing (600 cycles), so that a group moved once is never moved
+again. A group moved at the step into phase 0 by a marker of phase 4 sits
+one cycle closer to the next step than half a spacing, which the 540 cycles
+leave 59 cycles of room for. After a restart or a move the rounds again last ``W`` or ``W + 1``
+cycles by the phase rule.
 
 The moved step ends the open round without judging it: the events in that
 round are dropped, no snapshot is written, ``dsk_valid``, the deskew setting
-and the trigger are left as they are, and the phase does not step. Every
-lane then still sees exactly one phase step between two of its markers, and
-a group that straddled the old step is judged whole in the next round. Lanes
-that locked on the wrong side of the old step fail the misphase check below
-and lock again in phase.
+and the trigger are left as they are, and the phase does not step. The round
+that the moved step opens keeps the phase, and lasts ``W + 1`` cycles if it
+is 4. Every lane then still sees exactly one phase step between two of its
+markers, and a group that straddled the old step is judged whole in the next
+round. Lanes that locked on the wrong side of the old step fail the misphase
+check below and lock again in phase.
+
+A marker event joins the round that is open in the skew partition in the
+cycle the event arrives there, and one that arrives in the cycle of a step
+joins the round that closes. Its realigned marker word ends either in the
+lane word that holds the marker's first bit or in the word after it, so the
+event arrives in one of two consecutive cycles, the later one when the
+marker starts at or after bit R of its lane word (R = 0 counting as 25). A
+lane judges its marker two cycles before the later of these cycles, so it
+receives on ``am_round_phase`` a copy of the round phase that steps two
+cycles before the round phase does. It keeps the copy for one more cycle and
+so knows the phase of the round that an event would join in either cycle. A moved step does not step the copy. While
+no lane is locked the copy follows the round phase, so that a step that the
+copy took before the timer stopped is undone.
 
 When a lane locks, ``dsk_realign`` fixes its realign offset at
-``R = (o - 5p) mod 25``, where ``o`` is the offset of the confirming marker
-and ``p`` the round phase at that moment. R never moves while the lane stays
-locked. Realigned word ``n`` of the lane is the 25 stream bits starting at
-stream bit ``25n + R``. Every lane's marker of one round then starts at bit
-``5p`` of a realigned word, whichever round each lane locked in.
+``R = (o - 5p) mod 25``, where ``o`` is the offset of the confirming marker.
+The confirming marker gives no event, and ``p`` is the phase of the round
+that its event would join. A lane takes the later cycle's phase when that
+phase puts the realigned marker word there (``o > 5p``), and the earlier
+cycle's phase otherwise. R never moves while the lane stays locked.
+Realigned word ``n`` of the lane is the 25 stream bits starting at stream
+bit ``25n + R``. Every lane's marker of one round then starts at bit ``5p``
+of a realigned word, whichever round each lane locked in.
 
 A lane that locked while the phase disagreed with the rest of the round
 would stay 5 bits off for good. So at every predicted marker a locked lane
-checks that the marker starts at bit ``5p`` of its realigned word, ``p`` being
-the round phase at that moment. If it does not, the lane loses lock at once
-(a loss of lock like any other, counted and judged by the trigger) and
-searches again.
+checks that the marker starts at bit ``5p`` of its realigned word, ``p``
+being the phase of the round that the marker's event joins, which R tells.
+If it does not, the lane loses lock at once (a loss of lock like any other,
+counted and judged by the trigger) and searches again.
+
+One place fits no realign offset. Five rounds hold ``5W + 1`` cycles, but a
+lane in phase keeps its events ``d`` cycles after the step that opens their
+round, with ``d`` from 0 to ``W - 1``, and the five values of R cover only
+``5W`` of these places. A lane whose events would come ``W`` cycles after
+that step, in the last cycle of a round with phase 4 and in the first cycle
+of the next round otherwise, fails the misphase check at a later marker
+after each lock and locks again. Once its marker
+passes in the last cycle of a round with phase 4, its event comes in the
+step cycle and moves the timer, and the lane stays locked from then on.
+Such a lane can lose lock a few times first, and ``dsk_valid`` falls each
+time.
 
 FIFO write
 ----------
@@ -216,8 +311,8 @@ FIFO write
 ``dsk_fifo_wr`` packs two consecutive realigned words and the marker flag
 into a 51-bit entry: bits 24:0 hold the earlier word, bits 49:25 the later
 one and bit 50 is set when either word holds the first bit of a marker. Bits
-63:51 of the SRAM word are written as zero; bit 51 is reserved for the parity
-change. A global slot bit, the parity of the cycle count since the block
+63:51 of the SRAM word are written as zero; in the design with the parity
+change, bit 51 holds the parity (section FIFO parity). A global slot bit, the parity of the cycle count since the block
 reset ended, makes even cycles write slots and odd cycles read slots in
 every lane. One common write pointer, identical in all lane partitions and
 in the skew partition, steps by one after each write slot. Entry ``e`` holds
@@ -466,11 +561,102 @@ ASAP7 ``ICGx*`` cells behind ``dsk_clock_gate`` with their test enable on
 ``scan_en``. The scan flops are swapped in and the chains stitched by the
 layout flow; the RTL declares the scan ports and ties their outputs low.
 
-The parity change
------------------
+FIFO parity
+-----------
 
-Bit 51 of each FIFO entry is reserved for a parity bit over bits 50:0,
-written with the entry and checked at every valid read in the lane
-partition, beside the read path. A mismatch drives ``ev_lane_err`` through a
-register, and the top counts it in ``LANE_ERRORS``. Until that change
-``ev_lane_err`` is tied low inside ``dsk_lane``.
+The parity check comes as an engineering change on the signed-off lane
+partition. In the base design, whose RTL is frozen, bit 51 of each entry is
+written as zero and ``ev_lane_err`` is tied low inside ``dsk_lane``. The
+change leaves the outline, the pins, the skew partition and the top as they
+are, and adds no stage to the read loop. The rest of this section describes
+the design with the change.
+
+Each FIFO entry carries a parity bit in bit 51 of its SRAM word. At the write,
+``dsk_fifo_wr`` sets bit 51 to the exclusive OR of bits 50:0, so bits 51:0 of
+a stored word always hold an even number of ones. Bits 63:52 are still
+written as zero and are not checked.
+
+The lane partition checks a read when the lane's captured ``rd_en`` is 1 in
+the read slot and the FIFO has been filled since the block reset. The FIFO
+counts as filled once the common write pointer has reached entry 255 for the
+first time after the reset, 511 cycles after the reset ends. Every
+entry has then been written since the reset, so neither the power-up
+contents of the SRAM nor the words that it keeps through a reset can count.
+The skew partition enables no read that early, since a read needs a good
+round and a good round needs every lane locked, at least two spacings after
+the reset.
+
+A checked read whose bits 51:0 hold an odd number of ones is a parity error.
+It gives a pulse of one cycle on the lane's ``ev_lane_err``, in the second
+cycle after the read slot, and the top counts it in ``LANE_ERRORS`` of that
+SerDes lane (Bowfell-DSK interface, Register map). Nothing else changes. The
+entry is delivered as it was read, flipped bit included, and ``dsk_valid``,
+``dsk_data``, ``dsk_am``, the marker events and the trigger take no notice
+of parity.
+
+Each checked read of a bad entry counts once. While a setting holds, a lane
+reads each entry once per pass of the write pointer, so a bad entry counts
+once before it is overwritten 256 entries after its write. A new setting
+that brings a larger word skew for a lane moves its read address back, and
+entries that the lane has read already are read a second time. A bad entry
+among them counts again. A smaller skew moves the address forward,
+and the entries that it skips are not checked. Parity finds any odd number
+of flipped bits in bits 51:0, the parity bit included, and misses an even
+number.
+
+.. list-table:: Parity registers of the lane partition
+   :header-rows: 1
+
+   * - Register
+     - Copies
+     - Set
+     - Clears
+   * - ``fifo_filled``
+     - one per partition
+     - when the write pointer is at entry 255
+     - with the block reset
+   * - ``read_checked``
+     - one per lane
+     - in the cycle after a read slot with ``rd_en`` captured and
+       ``fifo_filled`` set
+     - in every other cycle
+   * - ``parity_error``
+     - one per lane, driving ``ev_lane_err``
+     - in the cycle after ``read_checked`` when the SRAM read data has odd
+       parity
+     - in every other cycle
+
+The check hangs off the SRAM read pins beside the read data, so the
+read-address loop and the 12-cycle latency keep their stages. Each of the
+read pins 51:0 drives one gate input of the tree, besides ``rd_data`` for pins
+50:0. The check samples the read pins at the end of the write slot after the
+read, the one cycle in which they hold the entry read, because the SRAM's
+read-before-write in that slot replaces them with the entry being
+overwritten.
+
+.. list-table:: Parity paths at synthesis, slow corner (ps)
+   :header-rows: 1
+
+   * - Path
+     - Arrival
+     - Slack
+   * - SRAM clock to ``parity_error``, through the exclusive-OR tree and
+       the read flag
+     - 669
+     - 214
+   * - entry register to SRAM ``wd_in[51]``
+     -
+     - 299
+   * - ``parity_error`` to the ``ev_lane_err`` pins, within the lane's
+       300 ps
+     -
+     - 131
+   * - SRAM clock to the ``rd_data`` pins, as before the change
+     - 240
+     - 92
+
+The SRAM's clock-to-output delay does not depend on its load, so the extra
+gate input leaves the ``rd_data`` timing unchanged. In the synthesis estimate
+of the layout, which includes the wires, the margin of the ``rd_data`` path
+falls from 6.7 ps to 6.5 ps. The first level of the tree belongs next to the
+read pins, so that the branch to it adds little wire.

@@ -68,8 +68,8 @@ module dsk_am_lock
   assign locked_pass = locked && check_now && check_valid;
   assign locked_miss = locked && check_now && !check_valid;
 
-  // A locked lane whose predicted marker is off bit 5p took R in another round, so it loses lock at
-  // once. The phase arrives through registers, which is safe because steps stay well clear of markers.
+  // A locked lane whose predicted marker is off bit 5p of the round that its event joins took R in
+  // another round, so it loses lock at once.
   assign misphase = locked && check_now && !phase_aligned;
   assign lose = (locked_miss && misses == 2'(MISS_LIMIT - 1)) || misphase;
 

@@ -75,16 +75,22 @@ module dsk_lane
   end
 
   // register the spacing and the round phase
+  // The phase arrives two cycles ahead of the skew partition's. A marker's event reaches that
+  // partition in one of two cycles, and round_phase holds the phase of the later one,
+  // round_phase_before that of the earlier one, when the lane judges the marker.
   logic [SPACING_BITS-1:0] spacing;
   logic [2:0]              round_phase;
+  logic [2:0]              round_phase_before;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       spacing <= SPACING_RESET;
       round_phase <= '0;
+      round_phase_before <= '0;
     end else begin
       spacing <= cfg_spacing;
       round_phase <= am_round_phase;
+      round_phase_before <= round_phase;
     end
   end
 
@@ -195,7 +201,9 @@ module dsk_lane
       .pair          (window[2*WORD_BITS +: 2*WORD_BITS]),
       .lock_fix      (lock_fix),
       .lock_offset   (lock_offset),
-      .round_phase   (round_phase),
+      .locked        (am_lock[l]),
+      .early_phase   (round_phase_before),
+      .late_phase    (round_phase),
       .marker_hit    (marker_hit),
       .marker_offset (marker_offset),
       .word          (realigned_word),

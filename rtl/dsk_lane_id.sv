@@ -38,10 +38,12 @@ module dsk_lane_id
   logic [3:0]               miss_count;
   logic                     trial_match;
 
+  // UM0 to UM2 lie in bits 0 to 23 of the field and UM3 to UM5 in bits 32 to 55.
   always_comb begin
-    for (int n = 0; n < 6; n++) begin
-      nibble_miss[n] = (field[4*n +: 4] ^ UNIQUE_MASK[4*n +: 4]) != trial;
-      nibble_miss[n+6] = (~field[32 + 4*n +: 4] ^ UNIQUE_MASK[4*n +: 4]) != trial;
+    for (int b = 0; b < UNIQUE_BYTE_COUNT; b++) begin
+      for (int h = 0; h < 2; h++) begin
+        nibble_miss[2*b + h] = field[8*b + 8*(b / 3) + 4*h +: 4] != UNIQUE_BYTES[trial][b][4*h +: 4];
+      end
     end
   end
 

@@ -11,7 +11,12 @@ module dsk_realign
   // lock reached, with the offset of the confirming marker
   input  logic                   lock_fix,
   input  logic [4:0]             lock_offset,
-  input  logic [2:0]             round_phase,
+  input  logic                   locked,
+
+  // phase of the round that the marker's event joins, if its realigned word ends in the marker's
+  // own lane word (early) or in the word after it (late)
+  input  logic [2:0]             early_phase,
+  input  logic [2:0]             late_phase,
 
   // predicted marker in the newer word
   input  logic                   marker_hit,
@@ -34,13 +39,25 @@ module dsk_realign
   logic [4:0] start;
 
   // work out R and the shift from the predicted offset and the round phase
-  logic [5:0] difference;
+  // A locked lane knows from R in which cycle its marker's event leaves, and takes that cycle's phase.
+  // A confirming lane takes the later cycle if its phase puts the marker there, and the earlier
+  // cycle otherwise. Where a step falls between the two cycles and neither phase fits, it takes the
+  // earlier phase and fails the phase check at a later marker.
+  logic [5:0] early_difference;
+  logic [5:0] late_difference;
+  logic [4:0] early_wrapped;
+  logic [4:0] late_wrapped;
+  logic       take_late;
   logic [4:0] wrapped;
   logic [4:0] next_offset;
   logic [4:0] next_start;
 
-  assign difference = 6'(lock_offset) - 6'(5 * round_phase);
-  assign wrapped = difference[5] ? 5'(difference + 6'(WORD_BITS)) : difference[4:0];
+  assign early_difference = 6'(lock_offset) - 6'(5 * early_phase);
+  assign late_difference = 6'(lock_offset) - 6'(5 * late_phase);
+  assign early_wrapped = early_difference[5] ? 5'(early_difference + 6'(WORD_BITS)) : early_difference[4:0];
+  assign late_wrapped = late_difference[5] ? 5'(late_difference + 6'(WORD_BITS)) : late_difference[4:0];
+  assign take_late = locked ? (lock_offset >= start) : (!late_difference[5] && (late_difference != '0));
+  assign wrapped = take_late ? late_wrapped : early_wrapped;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -19,8 +19,9 @@ module dsk_round_timer
   localparam int COUNT_BITS = SPACING_BITS - 4;
   localparam int STEP_BITS = 5;
   localparam logic [COUNT_BITS-1:0] RESET_WORDS = COUNT_BITS'(int'(SPACING_RESET) / WORD_BITS);
-  localparam logic [REST_BITS-1:0] RESET_REST = REST_BITS'(int'(SPACING_RESET) % WORD_BITS);
-  localparam logic [REST_BITS-1:0] RESET_RESTART_REST = REST_BITS'((int'(SPACING_RESET) / 2) % WORD_BITS);
+
+  // cycles by which the lanes' copy of the phase runs ahead of the round phase
+  localparam int COPY_AHEAD = 2;
 
   logic                    any_locked;
   logic                    was_locked;
@@ -35,14 +36,11 @@ module dsk_round_timer
   logic [REST_BITS:0]      trial;
   logic                    trial_fits;
   logic [COUNT_BITS-1:0]   spacing_words;
-  logic [REST_BITS-1:0]    spacing_rest;
-  logic [REST_BITS:0]      rest_and_word;
-  logic [REST_BITS-1:0]    restart_rest;
+  logic [COUNT_BITS-1:0]   half_words;
   logic [COUNT_BITS-1:0]   cycles_to_step;
-  logic [1:0]              cycles_short;
-  logic [REST_BITS-1:0]    bits_over;
-  logic [REST_BITS:0]      rest_sum;
   logic                    step_moved;
+  logic                    lane_step;
+  logic                    long_round;
   logic [2:0]              phase_next;
 
   // Watch for any locked lane
@@ -58,9 +56,9 @@ module dsk_round_timer
 
   assign restart = any_locked && !was_locked;
 
-  // Divide the spacing into words and bits
+  // Divide the spacing into words
   // A restoring division by 25, one quotient bit per cycle, runs after each change of the spacing,
-  // and the old quotient stays in use until it ends.
+  // and the old quotient stays in use until it ends. The remainder of 5 bits is dropped.
   assign trial = {remainder, dividend[SPACING_BITS-1]};
   assign trial_fits = trial >= (REST_BITS + 1)'(WORD_BITS);
 
@@ -74,7 +72,6 @@ module dsk_round_timer
       quotient <= '0;
       remainder <= '0;
       spacing_words <= RESET_WORDS;
-      spacing_rest <= RESET_REST;
     end else begin
       spacing <= cfg_spacing;
       if (!dividing && (spacing != divided)) begin
@@ -92,67 +89,40 @@ module dsk_round_timer
         if (divide_steps == '0) begin
           dividing <= 1'b0;
           spacing_words <= {quotient, trial_fits};
-          spacing_rest <= trial_fits ? REST_BITS'(trial - (REST_BITS + 1)'(WORD_BITS)) : trial[REST_BITS-1:0];
         end
       end
     end
   end
 
-  // Prepare the remainder for a restart
-  // Half a spacing is 25 floor(W/2) bits plus half the rest, with 25 more when W is odd.
-  assign rest_and_word = (REST_BITS + 1)'(spacing_rest) + (REST_BITS + 1)'(WORD_BITS);
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      restart_rest <= RESET_RESTART_REST;
-    end else begin
-      restart_rest <= spacing_words[0] ? REST_BITS'(rest_and_word >> 1) : spacing_rest >> 1;
-    end
-  end
-
-  // Step in the cycle that holds the step point
-  // The distance from the start of the next cycle to the step point is
-  // 25 (cycles_to_step - cycles_short) + bits_over, so the phase changes in the first cycle whose
-  // 25 bits reach it. The count is loaded whole and the step comes cycles_short early, which saves
-  // a subtraction. The first point lies half a spacing after the restart, each later one a spacing
-  // after the one before. When the latest event of a closed round came less than 32 cycles before
-  // its step, the timer moves as if restarted by that event. The move is taken a few cycles after
-  // the close, and its count is the restart's less the event's age, one cycle short rather than two.
-  assign round_close = any_locked && was_locked
-                    && (cycles_to_step[COUNT_BITS-1:2] == '0) && (cycles_to_step[1:0] == cycles_short);
-  assign rest_sum = bits_over + spacing_rest;
+  // Count the cycles to the next step
+  // A round lasts W cycles, and W + 1 while the phase is 4, so that five rounds take 5 W + 1 cycles
+  // like five marker spacings, and a locked lane's realigned marker word keeps its distance from the
+  // step that opens its round. The first step comes floor(W / 2) cycles after the restart. A move
+  // counts half a spacing from the latest event of the closed round, less the cycles the event has
+  // aged, and the moved step leaves the phase as it is, so the round after it is long if the phase is 4.
+  assign half_words = spacing_words >> 1;
+  assign round_close = any_locked && was_locked && (cycles_to_step == '0);
 
   // Judge every close but a moved one
   // The round that a moved step ends holds at most the early part of a group that straddled the old
   // step, so it is dropped rather than judged, and the group is judged whole in the next round.
   assign round_judged = round_close && !step_moved;
 
+  assign long_round = round_judged ? (round_phase == 3'(ROUND_PHASES - 2)) : (round_phase == 3'(ROUND_PHASES - 1));
+
   always_ff @(posedge clk) begin
     if (reset) begin
       cycles_to_step <= '0;
-      cycles_short <= '0;
-      bits_over <= '0;
       step_moved <= 1'b0;
     end else if (restart) begin
-      cycles_to_step <= spacing_words >> 1;
-      cycles_short <= 2'd2;
-      bits_over <= restart_rest;
+      cycles_to_step <= half_words - COUNT_BITS'(2);
       step_moved <= 1'b0;
     end else if (late_event) begin
-      cycles_to_step <= (spacing_words >> 1) - COUNT_BITS'(late_age);
-      cycles_short <= 2'd1;
-      bits_over <= restart_rest;
+      cycles_to_step <= half_words - COUNT_BITS'(late_age) - COUNT_BITS'(1);
       step_moved <= 1'b1;
     end else if (round_close) begin
-      cycles_to_step <= spacing_words;
+      cycles_to_step <= long_round ? spacing_words : spacing_words - COUNT_BITS'(1);
       step_moved <= 1'b0;
-      if (rest_sum >= (REST_BITS + 1)'(WORD_BITS)) begin
-        cycles_short <= 2'd0;
-        bits_over <= REST_BITS'(rest_sum - (REST_BITS + 1)'(WORD_BITS));
-      end else begin
-        cycles_short <= 2'd1;
-        bits_over <= rest_sum[REST_BITS-1:0];
-      end
     end else if (any_locked) begin
       cycles_to_step <= cycles_to_step - 1'b1;
     end
@@ -166,13 +136,52 @@ module dsk_round_timer
   always_ff @(posedge clk) begin
     if (reset) begin
       round_phase <= '0;
-      lane_phase <= '0;
       status_phase <= '0;
-    end else if (round_close && !step_moved) begin
+    end else if (round_judged) begin
       round_phase <= phase_next;
-      lane_phase <= phase_next;
       status_phase <= phase_next;
     end
   end
+
+  // Step the lanes' copy ahead by the delay of their events
+  // A lane judges its marker against the phase of the round that the marker's event joins here, and
+  // the later of the event's two possible cycles comes COPY_AHEAD cycles after the lane takes the copy
+  // from this port. The copy follows the round phase while no lane is locked, because a step that the
+  // copy has taken is lost when the timer stops before it.
+  assign lane_step = any_locked && was_locked && !step_moved && (cycles_to_step == COUNT_BITS'(COPY_AHEAD));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane_phase <= '0;
+    end else if (!any_locked) begin
+      lane_phase <= round_phase;
+    end else if (lane_step) begin
+      lane_phase <= phase_next;
+    end
+  end
+
+  // The check starts after 16 cycles of reset, as those of the skew arithmetic do.
+  logic [4:0] reset_cycles = '0;
+  logic       checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      reset_cycles <= '0;
+    end else if (!reset_cycles[4]) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles[4]) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  // Check the lanes' copy while the timer runs
+  assert property (@(posedge clk) disable iff (reset || !checks_on)
+    (any_locked && $past(any_locked) && $past(any_locked, 2) && $past(any_locked, 3))
+    |-> (round_phase == $past(lane_phase, COPY_AHEAD)))
+    else $error("lanes' copy of the round phase is not %0d cycles ahead of it", COPY_AHEAD);
 
 endmodule
