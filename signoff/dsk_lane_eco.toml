@@ -29,7 +29,7 @@ reason = "scan flops are swapped in and stitched by the layout flow"
 [frozen]
 start = "build/dsk_lane/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["spare_*", "g_lane*.u_sram.u_ram_*", "_20801_", "_20806_", "_20807_", "_20808_", "_20809_",
+except = ["spare_*", "g_lane*.u_sram.u_ram_*", "_21536_", "_21541_", "_21542_", "_21543_", "_21544_",
           "fifo_filled*", "g_lane*.u_fifo_wr.read_checked*", "g_lane*.u_fifo_wr.parity_error*"]
 reason = "The parity trees and registers take the spare cells at each memory's channel mouth, which get new names. The ties that held bit 51 of each memory and ev_lane_err low are gone, as are the buffers of ev_lane_err, which a new register drives through a new buffer. The new registers join the clock tree at its nearest leaves."
 
