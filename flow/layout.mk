@@ -70,6 +70,14 @@ $(LAYOUT_BUILD)/%/4_repair.odb: $(LAYOUT_BUILD)/%/4_stitched.odb constraints/%.f
 $(LAYOUT_BUILD)/%/4_place.odb: $(LAYOUT_BUILD)/%/4_repair.odb flow/detail_place.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,$*,detail_place)
 
+# Files that a stage writes beside its database
+# Make reads a folder once, so a file that no rule names is missing to it even after the stage has written it.
+$(LAYOUT_BUILD)/%/4_place.def: $(LAYOUT_BUILD)/%/4_place.odb
+	@test -f $@ || { echo "layout: no $@ beside $<"; exit 1; }
+
+$(LAYOUT_BUILD)/%/4_scan_chains.txt: $(LAYOUT_BUILD)/%/4_stitched.odb
+	@test -f $@ || { echo "layout: no $@ beside $<"; exit 1; }
+
 # Global route of the channels
 $(LAYOUT_BUILD)/%/reports/4_channels.rpt: $(LAYOUT_BUILD)/%/4_place.odb flow/route_check.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,$*,route_check)
