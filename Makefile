@@ -27,6 +27,7 @@ include tools/sim.mk
 -include flow/flat.mk
 -include flow/targets.mk
 -include eco/eco.mk
+-include tb/bench.mk
 -include eco/bench.mk
 -include flow/eco.mk
 -include flow/eco_top.mk

@@ -254,5 +254,6 @@ freeze.
        that fits no realign offset can still lock again a few times, until
        its event in the step cycle moves the timer.
      - Message model; the timer's assertion on the copy in every bench run;
-       ``test=round_phase`` for the misphase check. No bench run places a
-       group just after a step.
+       ``test=round_phase`` for the misphase check; ``test=step_sweep``
+       places a lane on every cycle from 8 before to 8 after a step and
+       holds each place for at least 10 rounds.
