@@ -230,3 +230,13 @@ endpoints:
 endpoints-bad:
 	@if $(PYTHON) scripts/endpoint_classes.py tests/cases/endpoints_no_corner.rpt; then \
 	  echo "endpoints-bad: the report without corners passed"; exit 1; else echo "endpoints-bad: failed on the report without corners, as it must"; fi
+
+# Distance between the unique-marker patterns
+# Three wrong nibbles must still decode to one lane number and four must never decode to another, so any two patterns differ in 8 nibbles or more.
+.PHONY: um-distance um-distance-bad
+um-distance:
+	@$(PYTHON) scripts/check_um_distance.py rtl/dsk_pkg.sv
+
+um-distance-bad:
+	@if $(PYTHON) scripts/check_um_distance.py tests/cases/um_distance_close.sv; then \
+	  echo "um-distance-bad: two close patterns passed"; exit 1; else echo "um-distance-bad: failed on two close patterns, as it must"; fi
