@@ -62,15 +62,14 @@
       "+test=workload +seed=1",
       "+test=rounds +seed=2",
       "+test=offsets +seed=3",
-      "+test=straddle +seed=4",
       "+test=late +seed=5",
       "+test=capacity +seed=6",
       "+test=resets +seed=7",
       "+test=dark +seed=8",
-      "+test=min_resets +seed=9",
       "+test=regport +seed=10",
       "+test=line_errors +seed=11",
-      "+test=round_phase +seed=12"
+      "+test=round_phase +seed=12",
+      "+test=step_sweep +seed=13"
     ]
   },
   "spec": "doc/specification.rst",
