@@ -136,8 +136,20 @@ The RTL is frozen at commit 76260cd. After it, an RTL change needs a reason
 from a report, a review or a failing test, and its commit message gives
 that reason. The changes from the first whole sign-off runs before the
 freeze were the register port's read word, which now holds through a block
-reset (bench run ``min_resets``), and the start of the skew partition's
-assertions after 16 cycles of reset (gate-level runs from a random start).
+reset (bench run ``min_resets``, now part of ``resets``), and the start of
+the skew partition's assertions after 16 cycles of reset (gate-level runs
+from a random start).
+
+One change came after the freeze, at commit 6c448a0, for two failing cases
+of the design review's reading of the landed design (DR-21 and DR-22): the
+standard's marker bytes in ``dsk_pkg`` and ``dsk_lane_id``, and the round
+timer whose rounds last W cycles and W + 1 in phase 4, with the lanes' copy
+of the phase two cycles ahead (``dsk_round_timer``, ``dsk_realign``,
+``dsk_lane``, ``dsk_am_lock``). The ports and the outline stayed as they
+were. Synthesis then gave 12,009 / 24,816 / 9,963 cells (lane / skew /
+top). The FIFO parity change is kept apart from the frozen RTL as an
+engineering change on the signed-off lane partition, and make applies it to
+a copy.
 
 Lane partition
 ~~~~~~~~~~~~~~
