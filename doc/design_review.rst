@@ -43,7 +43,7 @@ First review
      - Word skew from entries and word phases modulo 512, cross-checked
        against the event times; capacity from the event times; bits only for
        the window and the history.
-     - ``test=straddle``: both cases and odd and even word skews, output and
+     - ``test=capacity`` (the former straddle run): both cases and odd and even word skews, output and
        history checked against the model.
    * - DR-4
      - A lane that locks one round after another is 5 bits off in every word.
@@ -74,7 +74,7 @@ First review
      - serious
      - One copy, in the block-clock domain, reached through the handshake.
      - ``test=resets``: each reset alone in mid-traffic, every configuration
-       register read in the first cycle after; ``test=min_resets`` at the
+       register read in the first cycle after; ``test=resets`` (the former min_resets run) at the
        minimum lengths.
    * - DR-8
      - A dark lane keeps a round from closing, so no post-trigger snapshot is
