@@ -5,11 +5,11 @@ import sys
 
 CLASSES = [
     ("scan shift", re.compile(r"/SI\b|scan_")),
-    ("read loop", re.compile(r"^rd_data|^rd_addr|^rd_en|u_rd_ctrl|u_sram|read_addr|u_capture|capture|rd_")),
+    ("partition inputs", re.compile(r"^(lane_number|captured|marker_entry|marker_phase|marker_offset|marker_seen|lane_locked)\[|\(input\)")),
+    ("read loop", re.compile(r"^rd_data|^rd_addr|^rd_en|u_rd_ctrl|u_sram|read_addr|write_pointer|u_capture|capture|rd_")),
     ("crossbar", re.compile(r"u_xbar|^dsk_data|^dsk_am|u_out")),
     ("register port", re.compile(r"u_regs|u_counters|u_history|u_timestamp|^mgmt_|^hist_|^st_|^cfg_|^trig_|u_trigger")),
     ("marker search", re.compile(r"u_search|u_lock|u_lane_id|u_realign|spacing_less|u_fifo_wr|lane_word|u_round_timer|u_skew_stamp|u_skew_calc|^am_|^ev_")),
-    ("partition inputs", re.compile(r"^[a-z_]+\[?\d*\]? \(input\)|\(input\)")),
 ]
 
 
@@ -36,11 +36,11 @@ def main(path):
             corner = match.group(1)
             continue
         if text.startswith("max_delay/setup"):
-            kind = "setup"
+            kind = "setup " + text.split("group")[-1].strip()
             sections.append((corner, kind, []))
             continue
         if text.startswith("min_delay/hold"):
-            kind = "hold"
+            kind = "hold " + text.split("group")[-1].strip()
             sections.append((corner, kind, []))
             continue
         match = re.match(r"^(\S+)(?: \((\S+)\))?\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((MET|VIOLATED)\)$", text)
