@@ -563,6 +563,48 @@ for {set round 1} {1} {incr round} {
 }
 stage_note "$antennas antenna violations"
 
+# Swap the drivers of nets over the slew limit to their SLVT flavour
+# A base net that the router takes round the new cells can come back much longer. The flavour of the same size keeps the
+# pins and the outline, so the wires stay as they are.
+extract_parasitics -ext_model_file [file join $platform_dir $extraction_rules]
+set slew_spef [file join $build_dir eco_slew.spef]
+write_spef $slew_spef
+read_corner_libraries $repair_corners
+set ::clock_tree_built 1
+read_route_constraints $sdc_file
+set_propagated_clock [all_clocks]
+foreach corner $repair_corners {
+  read_spef -corner $corner $slew_spef
+}
+set swapped {}
+tee -quiet -variable slew_text {report_check_types -max_slew -violators -digits 3}
+foreach line [split $slew_text "\n"] {
+  if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name pin]} {
+    continue
+  }
+  set iterm [[$block findInst $name] findITerm $pin]
+  set net [$iterm getNet]
+  foreach peer [$net getITerms] {
+    if {![$peer isOutputSignal]} {
+      continue
+    }
+    set driver [$peer getInst]
+    set master [$driver getMaster]
+    if {[$driver getName] in $swapped || ![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem flavour]} {
+      continue
+    }
+    set faster [[ord::get_db] findMaster ${stem}SL]
+    if {$faster eq "NULL" || [$faster getWidth] != [$master getWidth]} {
+      continue
+    }
+    $driver swapMaster $faster
+    lappend swapped [$driver getName]
+    stage_note "slew: [$driver getName] from [$master getName] to [$faster getName] for net [$net getName]"
+  }
+}
+file delete $slew_spef
+stage_note "[llength $swapped] drivers swapped to SLVT for the slew limit"
+
 # Write the change record
 set record [open [file join $build_dir reports eco_changes.txt] w]
 set added [expr {[llength $new_cells] - [llength $used_spares]}]
@@ -575,6 +617,7 @@ puts $record "flops_added [llength $new_flops]"
 puts $record "nets_rerouted [llength $rerouted]"
 puts $record "nets_cured_1231 [llength $cured]"
 puts $record "antenna_violations $antennas"
+puts $record "slew_swaps [llength $swapped]"
 foreach spare $used_spares {
   puts $record "spare $spare"
 }
