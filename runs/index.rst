@@ -251,3 +251,69 @@ judged only once a tree exists. Area is the standard-cell area in um2.
      - 0
      - 15,901
      - :doc:`r07_whole_signoff`
+   * - r10b
+     - 76260cd
+     - ``bowfell_dsk``
+     - final, scan stitched by clock net
+     - +54.7
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - 20,862
+     - :doc:`r10_top_cells`
+   * - r11
+     - 92ea79f
+     - ``dsk_lane``
+     - whole sign-off, SIGNOFF PASS
+     - +39.9
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 16,091
+     - :doc:`r11_closure`
+   * - r11
+     - edb1ccb
+     - ``dsk_skew``
+     - whole sign-off, SIGNOFF PASS (after FAIL on mutants at 92ea79f)
+     - +44.6
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 38,914
+     - :doc:`r11_closure`
+   * - r11
+     - edb1ccb
+     - ``bowfell_dsk``
+     - whole sign-off, SIGNOFF PASS
+     - +83.0
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 20,978
+     - :doc:`r11_closure`
+   * - r12
+     - c6899be
+     - ``dsk_lane_eco``
+     - whole sign-off, SIGNOFF PASS
+     - +33.6
+     - 0
+     - +13.6 (FF)
+     - 0
+     - 0
+     - 16,378
+     - :doc:`r12_eco`
+   * - r12
+     - edb1ccb
+     - ``bowfell_dsk_eco``
+     - whole sign-off, SIGNOFF PASS
+     - +83.0
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 20,978
+     - :doc:`r12_eco`

@@ -3,48 +3,93 @@ bowfell_dsk,bench_cycles,5681
 bowfell_dsk,bench_latency_cycles,12
 bowfell_dsk,bench_output_gaps,0
 bowfell_dsk,bench_output_gbps,425
-bowfell_dsk,cell_area_um2,2360.53
-bowfell_dsk,core_area_um2,66922.2
-bowfell_dsk,die_area_um2,68780.3
+bowfell_dsk,cell_area_um2,2280.08
+bowfell_dsk,core_area_um2,67053.4
+bowfell_dsk,die_area_um2,68912.5
 bowfell_dsk,excepted_endpoints,316
 bowfell_dsk,exceptions,20
-bowfell_dsk,hold_slack_ns,0.009778
+bowfell_dsk,hold_slack_ns,0.008539
 bowfell_dsk,max_delays_ns,0.941
 bowfell_dsk,period_ns,0.941
-bowfell_dsk,power_mw,125.325
-bowfell_dsk,setup_slack_ns,0.04684
+bowfell_dsk,power_mw,125.435
+bowfell_dsk,setup_slack_ns,0.082972
 bowfell_dsk,synth_cells,9963
 bowfell_dsk,timed_endpoints,18506
-bowfell_dsk,wire_length_um,125575
+bowfell_dsk,wire_length_um,125062
+bowfell_dsk_eco,bench_cycles,5681
+bowfell_dsk_eco,bench_latency_cycles,12
+bowfell_dsk_eco,bench_output_gaps,0
+bowfell_dsk_eco,bench_output_gbps,425
+bowfell_dsk_eco,bench_parity_errors_clean,0
+bowfell_dsk_eco,bench_parity_errors_counted,64
+bowfell_dsk_eco,bench_parity_errors_injected,64
+bowfell_dsk_eco,bench_parity_latency_cycles,12
+bowfell_dsk_eco,bench_parity_output_gaps,0
+bowfell_dsk_eco,bench_parity_output_gbps,425
+bowfell_dsk_eco,cell_area_um2,2280.08
+bowfell_dsk_eco,core_area_um2,67053.4
+bowfell_dsk_eco,die_area_um2,68912.5
+bowfell_dsk_eco,excepted_endpoints,316
+bowfell_dsk_eco,exceptions,20
+bowfell_dsk_eco,hold_slack_ns,0.008539
+bowfell_dsk_eco,max_delays_ns,0.941
+bowfell_dsk_eco,period_ns,0.941
+bowfell_dsk_eco,power_mw,126.263
+bowfell_dsk_eco,setup_slack_ns,0.083025
+bowfell_dsk_eco,synth_cells,9963
+bowfell_dsk_eco,timed_endpoints,18506
+bowfell_dsk_eco,wire_length_um,125062
 dsk_lane,bench_cycles,5681
 dsk_lane,bench_latency_cycles,12
 dsk_lane,bench_output_gaps,0
 dsk_lane,bench_output_gbps,425
-dsk_lane,cell_area_um2,2269.57
-dsk_lane,core_area_um2,9345.43
-dsk_lane,die_area_um2,9573.81
+dsk_lane,cell_area_um2,2293.46
+dsk_lane,core_area_um2,9400.48
+dsk_lane,die_area_um2,9629.8
 dsk_lane,excepted_endpoints,0
 dsk_lane,exceptions,4
-dsk_lane,hold_slack_ns,0.014383
+dsk_lane,hold_slack_ns,0.010407
 dsk_lane,period_ns,0.941
-dsk_lane,power_mw,25.5844
-dsk_lane,setup_slack_ns,0.030181
-dsk_lane,synth_cells,11648
-dsk_lane,timed_endpoints,13412
-dsk_lane,wire_length_um,92678.5
+dsk_lane,power_mw,25.5415
+dsk_lane,setup_slack_ns,0.039892
+dsk_lane,synth_cells,12009
+dsk_lane,timed_endpoints,13424
+dsk_lane,wire_length_um,94488.4
+dsk_lane_eco,bench_cycles,5681
+dsk_lane_eco,bench_latency_cycles,12
+dsk_lane_eco,bench_output_gaps,0
+dsk_lane_eco,bench_output_gbps,425
+dsk_lane_eco,bench_parity_errors_clean,0
+dsk_lane_eco,bench_parity_errors_counted,64
+dsk_lane_eco,bench_parity_errors_injected,64
+dsk_lane_eco,bench_parity_latency_cycles,12
+dsk_lane_eco,bench_parity_output_gaps,0
+dsk_lane_eco,bench_parity_output_gbps,425
+dsk_lane_eco,cell_area_um2,2341.31
+dsk_lane_eco,core_area_um2,9400.48
+dsk_lane_eco,die_area_um2,9629.8
+dsk_lane_eco,excepted_endpoints,0
+dsk_lane_eco,exceptions,4
+dsk_lane_eco,hold_slack_ns,0.013626
+dsk_lane_eco,period_ns,0.941
+dsk_lane_eco,power_mw,25.7486
+dsk_lane_eco,setup_slack_ns,0.033554
+dsk_lane_eco,synth_cells,12423
+dsk_lane_eco,timed_endpoints,13458
+dsk_lane_eco,wire_length_um,97661.2
 dsk_skew,bench_cycles,5681
 dsk_skew,bench_latency_cycles,12
 dsk_skew,bench_output_gaps,0
 dsk_skew,bench_output_gbps,425
-dsk_skew,cell_area_um2,5478.03
-dsk_skew,core_area_um2,16378.4
-dsk_skew,die_area_um2,16754.2
+dsk_skew,cell_area_um2,5505.98
+dsk_skew,core_area_um2,16252.9
+dsk_skew,die_area_um2,16628.2
 dsk_skew,excepted_endpoints,0
 dsk_skew,exceptions,4
-dsk_skew,hold_slack_ns,0.010203
+dsk_skew,hold_slack_ns,0.005172
 dsk_skew,period_ns,0.941
-dsk_skew,power_mw,20.8214
-dsk_skew,setup_slack_ns,0.009942
-dsk_skew,synth_cells,24864
-dsk_skew,timed_endpoints,30952
-dsk_skew,wire_length_um,313205
+dsk_skew,power_mw,21.2133
+dsk_skew,setup_slack_ns,0.044557
+dsk_skew,synth_cells,24816
+dsk_skew,timed_endpoints,30884
+dsk_skew,wire_length_um,364614

@@ -8,80 +8,156 @@ the markers of one round leave together, in logical lane order, as one
 400-bit word per cycle. A trigger watches lock, the lane map and the skew,
 and a history keeps 256 skew snapshots around the event. The design is a
 lane partition placed four times, a skew partition and a top, with 18 SRAMs.
+Release 1.0 adds a parity bit to every FIFO entry as an engineering change
+(ECO) on the signed-off lane partition.
 
-![Top-level layout](doc/images/bowfell_dsk.png)
+![Top-level layout with the parity ECO in its four lane partitions](doc/images/bowfell_dsk_eco.png)
 
-**Status: not signed off.** The RTL is frozen at commit 76260cd (see the
-implementation plan). Every level is laid out to GDS on the frozen outline
-and has whole sign-off runs on record (runs r07 to r09b; layouts of commit
-91d20f8, bench of commit e48132c): the skew partition (r08) and the lane
-partition (r09b) sign off with SIGNOFF PASS. The top's whole run r09 passed 28
-checks and failed only its level check, because the lane partition's run
-was still going. Run r09c then passed the level, power and IR checks
-(`--only`), so every check of the top has passed on these layouts, but not
-yet in one whole run, and the top is not signed off. The project's own
-checks (flat timing, SLVT share, IR sums, bench figures, floorplan targets,
-scan shift and four-state reset simulations) pass in `make signoff-own`.
-Open items are in `signoff/pending`; see [runs](runs/index.rst).
+**Status: every configuration has SIGNOFF PASS, but not from one `make signoff`.** The RTL is at commit 6c448a0
+(the freeze of 76260cd and one change for design review DR-21 and DR-22,
+see the implementation plan). Run r11 laid every level out from a clean
+clone and ran the whole sign-off of the five configurations: `dsk_lane`
+SIGNOFF PASS, `dsk_skew` SIGNOFF PASS, `bowfell_dsk`
+SIGNOFF PASS, `dsk_lane_eco` SIGNOFF PASS and `bowfell_dsk_eco`
+SIGNOFF PASS. These verdicts did not come from one `make signoff`: its
+skew run failed on mutants and the ECO lane on one net's slew, and after
+the fixes (commits c6899be and edb1ccb) those configurations and both tops
+were run again with `make signoff-CONFIG` in the same clone and build
+folder. The own checks pass on the base and the ECO layouts. Open items
+are below and in `signoff/pending`; see [runs](runs/index.rst).
 
 ## Targets and results
 
-| Target (specification) | Bound | Measured | Source |
-|---|---|---|---|
-| Block clock, setup at SS | 941 ps, 5% OCV, 28 ps uncertainty | lane +30.2 ps, skew +9.9 ps, top +46.8 ps | sign-off, r08 and r09 |
-| Hold at FF | 8 ps uncertainty, 0 ps or more | lane +14.4 ps, skew +10.2 ps, top +9.8 ps | sign-off, r08 and r09 |
-| Flat timing across the levels | SS and FF, both modes | setup +30.7 ps (SS), hold +4.0 ps (FF) | `flat-timing`, layouts of 91d20f8 |
-| Latency, west pin to east pin | 13 cycles at most | 12 cycles | bench, r09 |
-| Output rate | 425 Gb/s, no gaps | 425 Gb/s, 0 gaps | bench, r09 |
-| Outline | about 1.4 times taller than wide | 224.6 x 306.2 um, 1.363 | floorplan check |
-| Utilization at RTL freeze | lane 53%, skew 48% | lane 53.0%, skew 47.6% (placed) | floorplan check |
-| Channels between partitions | 12 um at most | 10.8 to 11.7 um | floorplan check |
-| SLVT share at each level | 28% at most | lane 6.5%, skew 8.9%, top 7.3% | `targets-check`, layouts of 91d20f8 |
-| Static IR drop, each level's share | 1.5% | lane 0.24%, skew 0.26%, top 1.18% | sign-off, r08, r09b, r09c |
-| Static IR drop, levels added | 3% per rail, also at FF | 1.38% at most in the own analysis at SS and FF (activity 0.5) | `targets-check`, layouts of 91d20f8 |
-| Coverage | 90% of lines and branches | top 99.7% / 99.1% | sign-off, r09 |
-| Mutants caught | 26 of 30 | lane 30, skew 26, top 28 | sign-off, r08 and r09 |
-| Routing layers | M5 lane, M6 skew, M7 top | as specified | sign-off routing |
-| Cells | about 19,000 / 22,000 / 11,000 | 15,901 / 38,668 / 22,017 routed, taps included | layouts of 91d20f8 |
+Figures come from run r11 and, for the ECO, r12 (the RTL of commit 6c448a0,
+layouts rebuilt from a clean clone; the lane runs on the bench of commits
+92ea79f and c6899be, the skew and both tops on that of edb1ccb; see
+[r11](runs/r11_closure.rst) and [r12](runs/r12_eco.rst)) unless the source
+says otherwise.
 
-The SDC sets no limit on clock-path slew, so no own clock-slew check is
-needed; sign-off's clock check judges the clock pins' slew.
+| Target (specification) | Bound | Measured | Run, commit |
+|---|---|---|---|
+| Block clock, setup at SS | 941 ps, 5% OCV, 28 ps uncertainty | lane +39.9 ps, skew +44.6 ps, top +83.0 ps; with the ECO lane +33.6 ps, top +83.0 ps | sign-off r11 (lane 92ea79f, skew and tops edb1ccb, ECO lane c6899be) |
+| Hold at FF | 8 ps uncertainty, 0 ps or more | lane +10.4 ps, skew +5.2 ps, top +8.5 ps; with the ECO lane +13.6 ps, top +8.5 ps | sign-off r11 |
+| Flat timing across the levels | SS and FF, both modes | SS setup +35.5 ps, SS hold +26.2 ps, FF hold +8.9 ps, FF setup +235.7 ps; with the ECO +34.5, +26.2, +8.9, +235.1 ps | `flat-timing`, r11 layouts (RTL 6c448a0) |
+| Latency, west pin to east pin | 13 cycles at most | 12 cycles, also with the ECO | bench, r11 |
+| Output rate | 425 Gb/s, no gaps | 425 Gb/s, 0 gaps, also with the ECO | bench, r11 |
+| Parity ECO: injected FIFO bit errors | each counted once, none on clean traffic | 64 of 64 counted, 0 on the clean run | bench of `dsk_lane_eco`, r11/r12 |
+| Outline | about 1.4 times taller than wide | 225.07 x 306.18 um, 1.360 | floorplan check, r11 |
+| Die area at RTL freeze (locked goals) | within 1% | lane 9,629.8, skew 16,628.2, top 68,912.5 um2 | sign-off, r11 |
+| Utilization at RTL freeze | lane 53%, skew 48% | lane 53.09%, skew 48.22% (placed) | floorplan check, r11 |
+| Channels between partitions | 12 um at most | 10.80 to 11.66 um | floorplan check, r11 |
+| SLVT share at each level | 28% at most | lane 5.95%, skew 8.78%, top 8.42% (ECO lane 5.87%) | `targets-check`, r11 |
+| Static IR drop, each level's share | 1.5% | lane 0.39%, skew 0.31%, top 1.18%; ECO lane 0.41%, ECO top 1.19% | sign-off, r11 |
+| Static IR drop, levels added | 3% per rail, also at FF | 1.62% at most in the own analysis (activity 0.5) | `targets-check`, r11 |
+| Coverage | 90% of lines and branches | top 99.8% / 99.5%; skew 100% / 100% | sign-off, r11 |
+| Mutants caught | 26 of 30 | lane 30 of 30, skew 29 of 30, top 28 of 30; ECO lane 29 of 30, ECO top 28 of 30 | sign-off, r11 |
+| Routing layers | M5 lane, M6 skew, M7 top | as specified | sign-off routing, r11 |
+| Cells, synthesis | plan 19,000 / 22,000 / 11,000, corrected to the measured size | 12,009 / 24,816 / 9,963 (ECO lane 12,423) | synthesis of 6c448a0, r11 |
+| Cells, routed without fill | | 16,091 / 38,914 / 20,978 (ECO lane 16,378) | r11, `make cell-classes` |
+
+## Closed and open
+
+Closed in this release:
+
+* The standard's marker bytes (IEEE 802.3 Clause 119, Table 119-2) in the
+  RTL and, typed again, in the bench's own package, which checks every row
+  before any run (`bench-table-bad` mistypes a row and the bench names it).
+  Any two unique patterns differ in at least 8 of 12 nibbles
+  (`um-distance`, with a bad input). The `line_errors` run puts every lane
+  number on every SerDes lane and shows 3 wrong nibbles lock and decode
+  while 4 do not.
+* No periodic relock: rounds of W and W + 1 cycles and a phase copy two
+  cycles ahead. The message model's steady check passes with no fall
+  allowed (`make model-all`: 47 passed), and `step_sweep` holds a lane on
+  every cycle from 8 before to 8 after a step for 10 rounds, with no loss
+  of lock, relock or trigger; it fails on the earlier RTL.
+* The FIFO parity ECO on the routed lane partition: proved equal to the
+  patched RTL (`equiv-final-dsk_lane_eco`; the base netlist to the frozen
+  RTL, `equiv-final-dsk_lane`), 64 of 64 injected errors counted once, none
+  on clean traffic, latency 12 cycles, 425 Gb/s with no gaps.
+* `make signoff` orders its runs by what each reads, records each with
+  `--record`, and ends in a summary; `make handoff` and `make handoff-eco`
+  collect the views of the base and the ECO.
+* The top's hold buffers, fixed at their cause (scan hops between gated and
+  free branches of the tree): 1,909 at r09, 830 at r11 (run r10).
+
+Open (rows in `signoff/pending` where they name a check):
+
+* No single `make signoff` has given SIGNOFF PASS on all five
+  configurations. In run r11 one `make signoff` from a clean clone gave
+  SIGNOFF PASS on `dsk_lane`; `dsk_skew` failed on mutants (25 of 30) and
+  the ECO lane on the slew of one rerouted net. Both were fixed at their
+  cause and run again with `make signoff-CONFIG` in the same clone and
+  build; the lane runs used the bench before the skew runs were sharpened.
+* `signoff run --release` ran on `dsk_lane` only (working tree, the same
+  layouts): 28 checks passed and `record` failed, because the working
+  tree's `runs/signoff.csv` still held the r09 figures (synthesis 11,648
+  cells against 12,009). It was not run on the other four configurations
+  for lack of time.
+* `realign-no-fit-place`: found by reasoning, a lane whose events would come
+  W cycles after the step that opens their round fits no realign offset and
+  can lose lock a few times until its event in the step cycle moves the
+  timer. No bench run aims at that cycle.
+* `mutant30-equiv`: the equivalence tool leaves top mutant 30 undecided; the
+  bounded check `mutant30-bmc` (depth 10, about 5 minutes) stands in and
+  passes, and fails on a mutant that changes a port.
+* `eco-scan-flops`: the 9 flops that the ECO adds per lane partition are in
+  no scan chain.
+* Top mutant 11 survives in sign-off: it shows only at the 256th loss of
+  lock. `bench-lock-losses` (1.23 million cycles, 29 to 44 s, outside the
+  sign-off bench's time) kills it on a mutated copy (`bench-mutant-11`).
+  Skew mutant 2 is argued equivalent at the pins, without a proof.
+* The parity check misses an even number of flipped bits, and the bench
+  does not reach a re-read or a skipped read after a new setting.
+* The integration notes give the clock, IR and scan figures of the r09
+  layouts (commit 91d20f8); r11 and r12 hold those of the release.
+* `bench-table-bad`, `bench-mutant-11` and `mutant30-bmc` run outside CI
+  (each needs a 9-minute bench build or a 5-minute proof); each was seen to
+  act as stated once, in this release's work.
 
 ## What you need
 
-* The sign-off command `signoff` (only its SIGNOFF PASS signs the design off).
-* The synthesis, layout, simulation and equivalence tools named in
-  [tools/README.rst](tools/README.rst), the ASAP7 platform of
-  OpenROAD-flow-scripts at `$FLOW_HOME`, OpenROAD, Verilator and KLayout.
+* The sign-off command `signoff`. It is the project's sign-off, and only
+  its SIGNOFF PASS signs the design off.
+* The synthesis, layout, simulation and equivalence tools, their versions
+  and the step each runs, as [tools/README.rst](tools/README.rst) lists
+  them; the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`,
+  OpenROAD, Verilator, Yosys with sby, and KLayout.
 * Rumur (Debian package `rumur`) for the protocol models only.
 
 ## Building
 
-The test command, which CI runs, is `make ci`. It runs the bench sign-off of every level (with
-coverage and the mutants at the top, drawn over every level's modules), the
-four-state reset simulation and its bad input, synthesis of every level,
-placement of the lane partition with its checks and equivalence, early
-sign-off of every level and the floorplan check, and ends with a line
-`N passed, N failed`. A clean run of commit 0bdb6a3 took 21 minutes on 8
-cores, 15 passed and 0 failed.
+The test command, which CI runs, is `make ci`. It runs the bench sign-off of
+every level (with coverage and the mutants at the top, drawn over every
+level's modules), the four-state reset simulation and its bad input,
+synthesis of every level, placement of the lane partition with its checks
+and equivalence, early sign-off of every level and the floorplan check, and
+ends with a line `N passed, N failed`.
 
 | Command | Builds |
 |---|---|
 | `make synth` | netlists of every level in `build/LEVEL/synth.v` |
 | `make place` | floorplan, grid, scan, placement and repair of every level, with the floorplan check |
 | `make route`, `make final` | clock trees, routing, final files, timing views, abstracts and GDS |
-| `make handoff` | the hand-off views of every level in `build/handoff` |
+| `make eco-rtl`, `make eco-dsk_lane`, `make eco-top` | the parity patch on a copy of the RTL, the ECO on the routed lane partition, the top with the changed lanes |
+| `make handoff`, `make handoff-eco` | the hand-off views of the base and of the ECO in `build/handoff` and `build/handoff_eco` |
+| `make signoff` | every level and the ECO to GDS, the whole sign-off of the five configurations in order, the own checks and a summary |
 | `make ci` | the CI checks |
 | `make model` | the protocol models (outside CI) |
-| `make signoff` | every level to GDS, the whole sign-off of each (partitions first), then the own checks |
 
-`make signoff` ends with the project's own checks, for what the sign-off
-command does not measure: flat timing across the levels (`flat-timing`), the
-SLVT share, IR-drop sums at SS and FF, bench figures and floorplan targets
-(`targets-check`), the scan shift simulation through all 23 chains
-(`scan-shift-sim`) and the four-state reset simulation (`reset-xsim`,
-`reset-xsim-netlist`). Each has a `-bad` target that runs it on a bad input
-from `tests/cases` and passes only when the check fails there.
+`make signoff` builds every layout product first, then runs `dsk_lane` and
+`dsk_skew` side by side, then `bowfell_dsk` and `dsk_lane_eco`, then
+`bowfell_dsk_eco`, each with `--record`, and no target writes a GDS, DEF or
+view after the run that judges it. It ends with the project's own checks,
+for what the sign-off command does not measure: flat timing across the
+levels (`flat-timing`), the SLVT share, IR-drop sums at SS and FF, bench
+figures and floorplan targets (`targets-check`), the scan shift simulation
+through all 23 chains (`scan-shift-sim`) and the four-state reset simulation
+(`reset-xsim`, `reset-xsim-netlist`), on the base and on the ECO layouts.
+Each own check has a `-bad` target that runs it on a bad input from
+`tests/cases` and passes only when the check fails there. The summary in
+`build/signoff_logs/summary.txt` fails unless every configuration gives
+SIGNOFF PASS and every own check passes.
 
 `build/` is a plain folder that make creates. Everything in it rebuilds from
 the committed files.
@@ -89,9 +165,11 @@ the committed files.
 ## Documents
 
 * [Specification](doc/specification.rst) and [interface](doc/interface.rst)
-* [Implementation plan](doc/implementation.rst), with the RTL freeze, and
-  [partition budgets](doc/budgets.rst)
+* [Implementation plan](doc/implementation.rst), with the RTL freeze and the
+  measured size, and [partition budgets](doc/budgets.rst)
 * [Integration notes](doc/integration.rst)
+* [Release notes 1.0](doc/release_notes.rst)
 * [Design review](doc/design_review.rst)
 * [Testbench guide](tb/README.rst) and [protocol models](model/murphi/README.rst)
+* [The parity ECO](eco/README.rst)
 * [Runs](runs/index.rst)
