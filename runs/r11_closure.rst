@@ -187,3 +187,21 @@ Cells
      - 12,423
      - 16,378
      - 1,122
+
+Summary of the clean clone
+--------------------------
+
+After the last runs, ``make signoff-own``, ``make signoff-own-eco`` and
+``make signoff-summary`` in the same clone gave (excerpt of
+``build/signoff_logs/summary.txt``)::
+
+    dsk_lane               SIGNOFF PASS dsk_lane: 28 passed
+    dsk_skew               SIGNOFF PASS dsk_skew: 28 passed
+    bowfell_dsk            SIGNOFF PASS bowfell_dsk: 29 passed
+    dsk_lane_eco           SIGNOFF PASS dsk_lane_eco: 29 passed
+    bowfell_dsk_eco        SIGNOFF PASS bowfell_dsk_eco: 30 passed
+    (9 own checks on the base and 4 on the ECO layouts, each passed)
+    signoff: 18 of 18 configurations and own checks passed
+
+``make handoff`` and ``make handoff-eco`` then collected 39 files each, with
+the flat timing reports of the base and of the ECO.

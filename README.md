@@ -23,7 +23,8 @@ SIGNOFF PASS. These verdicts did not come from one `make signoff`: its
 skew run failed on mutants and the ECO lane on one net's slew, and after
 the fixes (commits c6899be and edb1ccb) those configurations and both tops
 were run again with `make signoff-CONFIG` in the same clone and build
-folder. The own checks pass on the base and the ECO layouts. Open items
+folder, and `make signoff-summary` there then read 18 of 18 configurations
+and own checks passed. The own checks pass on the base and the ECO layouts. Open items
 are below and in `signoff/pending`; see [runs](runs/index.rst).
 
 ## Targets and results
