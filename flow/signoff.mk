@@ -29,7 +29,8 @@ SIGNOFF_OWN := flat-timing flat-timing-bad targets-check targets-check-bad scan-
   reset-xsim reset-xsim-bad reset-xsim-netlist
 SIGNOFF_OWN_ECO := flat-timing targets-check scan-shift-sim reset-xsim-netlist
 
-.PHONY: signoff signoff-products signoff-runs signoff-own signoff-own-eco signoff-summary $(addprefix signoff-,$(SIGNOFF_CONFIGS))
+.PHONY: signoff signoff-products signoff-runs signoff-own signoff-own-eco signoff-summary signoff-release \
+  $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 
 # Build every product, then run the configurations in the order of their reads, then the own checks, and judge them all
 # Build the layouts one stage at a time, because two sessions of one level's views write the same constraint copy.
@@ -62,6 +63,35 @@ $(SIGNOFF_LOGS)/$(1).log: signoff/$(1).toml $(SIGNOFF_READS_$(1)) $(foreach run,
 	@mv -f $$@.new $$@
 endef
 $(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_run,$(config))))
+
+# The release bars: every configuration again with --release, in the same order, after a whole sign-off
+# It records nothing, so that its record check compares the figures that the whole sign-off recorded.
+SIGNOFF_RELEASE_LOGS := build/signoff_release_logs
+define signoff_release_run
+$(SIGNOFF_RELEASE_LOGS)/$(1).log: signoff/$(1).toml $(foreach run,$(SIGNOFF_AFTER_$(1)),$(SIGNOFF_RELEASE_LOGS)/$(run).log) FORCE
+	@mkdir -p $$(@D)
+	@echo "signoff-release: $(1) started on $(SIGNOFF_JOBS) cores, log in $$@"
+	@start=$$$$(date +%s); \
+	  signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --release 2>&1 | tee $$@.new | grep --line-buffered -E $(SIGNOFF_PROGRESS); \
+	  status=$$$${PIPESTATUS[0]}; \
+	  echo "signoff-release: $(1) exit $$$$status after $$$$(($$$$(date +%s) - start)) s" | tee -a $$@.new
+	@mv -f $$@.new $$@
+endef
+$(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_release_run,$(config))))
+
+# A verdict for each configuration; one with no verdict line counts as failed
+signoff-release:
+	@test -s $(SIGNOFF_LOGS)/summary.txt || { echo "signoff-release: no whole sign-off in $(SIGNOFF_LOGS) to follow"; exit 1; }
+	@rm -f $(SIGNOFF_RELEASE_LOGS)/*.log $(SIGNOFF_RELEASE_LOGS)/*.txt
+	-@$(MAKE) --no-print-directory -j$(SIGNOFF_PARALLEL) -k $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_RELEASE_LOGS)/$(config).log)
+	@{ echo "Release bars"; \
+	  for config in $(SIGNOFF_CONFIGS); do \
+	    verdict=$$(grep -hs '^SIGNOFF ' $(SIGNOFF_RELEASE_LOGS)/$$config.log | tail -n 1); \
+	    printf '  %-22s %s\n' $$config "$${verdict:-no verdict in $(SIGNOFF_RELEASE_LOGS)/$$config.log}"; \
+	  done; } | tee $(SIGNOFF_RELEASE_LOGS)/summary.txt
+	@passed=$$(grep -cE '^  \S+ +SIGNOFF PASS' $(SIGNOFF_RELEASE_LOGS)/summary.txt); \
+	  echo "signoff-release: $$passed of $(words $(SIGNOFF_CONFIGS)) configurations passed the release bars" | tee -a $(SIGNOFF_RELEASE_LOGS)/summary.txt; \
+	  test $$passed -eq $(words $(SIGNOFF_CONFIGS))
 
 # One configuration alone, on the other runs' reports as they stand
 $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
