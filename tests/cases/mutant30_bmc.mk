@@ -46,3 +46,45 @@ mutant30-bmc-bad:
 	@if $(MAKE) --no-print-directory -f tests/cases/mutant30_bmc.mk mutant30-bmc-port-bad; then \
 	  echo "mutant30: MISS the bounded check passed a mutant that changes ev_marker"; exit 1; \
 	else echo "mutant30: the bounded check fails on the port mutant, as it must"; fi
+
+# Unbounded sequential equivalence of the two lane partitions with ABC's dsec, from an all-zero start
+# Both sides start in the same state, and every input, rst_n and the SRAM's read data included, is free in every
+# cycle, so a proof covers every run that begins with a reset. The equivalence tool left this undecided; dsec
+# stands in as a second attempt and passes only on "Networks are equivalent".
+MUTANT30_DSEC_WALL ?= 1200
+define mutant30_aiger
+	@printf '%s\n' \
+	  'read_verilog -lib $(abspath tests/cases/mutant30_fakeram.v)' \
+	  'read_slang --top dsk_lane $(abspath $(addprefix $(2),$(MUTANT30_RTL)))' \
+	  'hierarchy -top dsk_lane' 'proc' 'flatten' 'opt_clean' 'expose -evert t:fakeram_256x64' 'opt_clean' \
+	  'async2sync' 'setundef -zero -undriven' 'opt -full' 'techmap' 'dffunmap' 'techmap' 'setundef -zero -init' \
+	  'opt_clean' 'aigmap' 'opt_clean' 'write_aiger -zinit -map $(1).map $(1).aig' > $(MUTANT30)/$(3)/dsec/$(1).ys
+	@cd $(MUTANT30)/$(3)/dsec && yosys -q -l $(1).log $(1).ys > /dev/null
+endef
+
+define mutant30_dsec
+	@rm -rf $(MUTANT30)/$(1)
+	@mkdir -p $(MUTANT30)/$(1)/rtl $(MUTANT30)/$(1)/dsec
+	@cp $(MUTANT30_RTL) $(MUTANT30)/$(1)/rtl/
+	@patch --quiet -d $(MUTANT30)/$(1)/rtl -p0 < $(2)
+	@echo "mutant30: $(1) made from $(2), AIGER of both lane partitions"
+	$(call mutant30_aiger,gold,,$(1))
+	$(call mutant30_aiger,gate,$(MUTANT30)/$(1)/,$(1))
+	@cd $(MUTANT30)/$(1)/dsec && grep -E '^(input|output)' gold.map > gold.ports && grep -E '^(input|output)' gate.map > gate.ports \
+	  && cmp -s gold.ports gate.ports || { echo "mutant30: the two AIGER files differ in their ports"; exit 1; }
+	@echo "mutant30: dsec of $(1), at most $(MUTANT30_DSEC_WALL) s, log in $(MUTANT30)/$(1)/dsec/dsec.log"
+	@cd $(MUTANT30)/$(1)/dsec && timeout $(MUTANT30_DSEC_WALL) yosys-abc -c "dsec -v gold.aig gate.aig" > dsec.log 2>&1; \
+	  echo "mutant30: dsec exit $$?"; grep -E '^Networks are' dsec.log || echo "mutant30: no verdict in dsec.log"
+endef
+
+.PHONY: mutant30-dsec mutant30-dsec-bad
+mutant30-dsec:
+	$(call mutant30_dsec,dsec_mutant,tests/cases/mutant30.patch)
+	@grep -q '^Networks are equivalent' $(MUTANT30)/dsec_mutant/dsec/dsec.log
+
+# The same check must find the port mutant different
+mutant30-dsec-bad:
+	$(call mutant30_dsec,dsec_port_bad,tests/cases/mutant30_port_bad.patch)
+	@if grep -q '^Networks are NOT EQUIVALENT' $(MUTANT30)/dsec_port_bad/dsec/dsec.log; then \
+	  echo "mutant30: dsec finds the port mutant different, as it must"; \
+	else echo "mutant30: MISS dsec did not find the port mutant different"; exit 1; fi
