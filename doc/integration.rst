@@ -5,8 +5,10 @@ This note is for the team that places ``bowfell_dsk`` in the analyzer. The
 behaviour is in the Bowfell-DSK specification, the pins and registers in the
 Bowfell-DSK interface, the physical plan in the Bowfell-DSK implementation
 plan and the partition budgets in the Bowfell-DSK partition budgets. The
-figures below come from the routed layouts of commit 91d20f8 and the runs
-r09 to r09c on them, unless a row says otherwise.
+figures below come from run r13, which laid every level out from a clean
+clone of commit 2901a43 (the RTL of commit 6c448a0) and signed them off with
+one ``make signoff``, unless a row says otherwise. Its layouts are the same,
+file for file, as those of run r11.
 
 Placement in the chip
 ---------------------
@@ -54,30 +56,34 @@ account.
      - FF
      - Source
    * - ``bowfell_dsk``, ``clk``, own registers
-     - 454.0
-     - 265.4
-     - final report of the top
+     - 429.2
+     - 251.3
+     - final stage of the top
    * - ``bowfell_dsk``, ``clk``, partition clock pins
-     - 151 to 181
+     - 137.7 to 173.5
      - 
-     - final report of the top (``u_lane0/clk`` 151.1, ``u_lane3/clk``
-       181.2)
+     - final stage of the top (``u_lane0`` to ``u_lane3`` 143.2, 137.7,
+       141.7, 147.6; ``u_skew`` 173.5)
    * - ``bowfell_dsk``, ``mgmt_clk``
-     - 235.2
-     - 145.3
-     - clock tree log of the top, after the tree
+     - 218.8
+     - 135.6
+     - clock tree stage of the top
    * - ``dsk_lane``, ``clk``
-     - 304.1
-     - 179.5
-     - final report of the lane partition
+     - 298.1
+     - 176.3
+     - final stage of the lane partition
+   * - ``dsk_lane`` with the ECO, ``clk``
+     - 298.2
+     - 176.4
+     - final stage of the ECO
    * - ``dsk_skew``, ``clk``
-     - 285.4
-     - 171.8
-     - final report of the skew partition
+     - 285.5
+     - 172.3
+     - final stage of the skew partition
 
-A partition's registers therefore see ``clk`` about 150 to 180 ps plus the
-partition's own delay after the top's pin, close to the top's own registers
-at SS.
+A partition's registers therefore see ``clk`` about 140 to 175 ps plus the
+partition's own delay after the top's pin: 436 to 459 ps at SS, against
+429 ps at the top's own registers.
 
 Resets
 ------
@@ -184,21 +190,30 @@ partition and 1.5% in the top's grid.
      - VSS
      - Run
    * - ``bowfell_dsk``
-     - 1.1848%
-     - 0.97921%
-     - r09c
+     - 1.184%
+     - 0.978%
+     - sign-off of ``bowfell_dsk``, r13
+   * - ``bowfell_dsk`` with the ECO
+     - 1.194%
+     - 0.986%
+     - sign-off of ``bowfell_dsk_eco``, r13
    * - ``dsk_lane``
-     - 0.22%
-     - 0.244%
-     - r09b
+     - 0.373%
+     - 0.392%
+     - sign-off of ``dsk_lane``, r13
+   * - ``dsk_lane`` with the ECO
+     - 0.341%
+     - 0.411%
+     - sign-off of ``dsk_lane_eco``, r13
    * - ``dsk_skew``
-     - 0.258%
-     - 0.260%
-     - r08
+     - 0.284%
+     - 0.313%
+     - sign-off of ``dsk_skew``, r13
 
-Each lane partition draws 25.58 mW through the top's grid, the figure of its
-own run. The levels added stay at or below 1.38% per rail in the project's
-own analysis at SS and FF at activity 0.5.
+The drops are of the 0.63 V supply. Each lane partition draws 25.54 mW
+through the top's grid (25.75 mW with the ECO), the figure of its own run.
+The levels added stay at or below 1.62% per rail in the project's own
+analysis at SS and FF at activity 0.5 (``targets-check``, r13).
 
 Scan
 ----
@@ -216,15 +231,11 @@ Shift runs at 100 MHz on both clocks with ``scan_en`` and ``scan_mode`` at
    * - 0 to 15
      - ``u_lane0`` to ``u_lane3``, four each
      - ``clk``
-     - 756
-   * - 16
+     - 756, 757, 757, 757 in each copy
+   * - 16 to 19
      - ``u_skew``
      - ``clk``
-     - 1,818
-   * - 17 to 19
-     - ``u_skew``
-     - ``clk``
-     - 1,819
+     - 1,814, 1,815, 1,814, 1,815
    * - 20, 21
      - top
      - ``clk``
@@ -234,9 +245,11 @@ Shift runs at 100 MHz on both clocks with ``scan_en`` and ``scan_mode`` at
      - ``mgmt_clk``
      - 100
 
-The chains hold 3,024 flops in each lane partition, 7,275 in the skew
-partition and 3,271 in the top. The longest chain sets the shift time of
-1,819 cycles.
+The chains hold 3,027 flops in each lane partition, 7,258 in the skew
+partition and 3,271 in the top, as the scan stitching stage of each level
+wrote them. The longest chain sets the shift time of 1,815 cycles. The
+parity ECO adds 9 flops to each lane partition that are in no chain (see
+the open items of the release notes).
 
 Register port
 -------------
@@ -325,5 +338,5 @@ Known limits
   beyond any link's skew.
 * A lane that slips while locked stays in the output, shifted, until its
   third missed marker.
-* The top is not yet signed off in one whole run. Every check of the top has
-  passed on these layouts, in r09 and r09c.
+* Each level, with and without the ECO, is signed off on these layouts in
+  the one ``make signoff`` of run r13.
