@@ -3,24 +3,21 @@ Bowfell-DSK release notes 1.0
 
 Release 1.0 is the design of the RTL at commit 6c448a0 with the FIFO parity
 change applied as an engineering change on the routed lane partition. The
-figures below come from run r11 and its follow-ups (Runs, r11), made from a
-clean clone of the repository. The layouts come from the RTL of commit 6c448a0; the lane partition's runs used the bench of commits 92ea79f and c6899be, the skew partition's and both tops' the bench of commit edb1ccb.
+figures below come from run r13 (Runs, r13): one ``make signoff`` in a clean
+clone of commit 2901a43, with an empty build folder. Every configuration ran
+on the bench of commit edb1ccb. The layouts and recorded figures are the
+same, byte for byte, as those of runs r11 and r12.
 
 Status
 ------
 
-Status: every configuration has SIGNOFF PASS, but not from one ``make signoff``. The RTL is at commit 6c448a0
-(the freeze of 76260cd and one change for design review DR-21 and DR-22,
-see the implementation plan). Run r11 laid every level out from a clean
-clone and ran the whole sign-off of the five configurations: ``dsk_lane``
-SIGNOFF PASS, ``dsk_skew`` SIGNOFF PASS, ``bowfell_dsk``
-SIGNOFF PASS, ``dsk_lane_eco`` SIGNOFF PASS and ``bowfell_dsk_eco``
-SIGNOFF PASS. These verdicts did not come from one ``make signoff``: its
-skew run failed on mutants and the ECO lane on one net's slew, and after
-the fixes (commits c6899be and edb1ccb) those configurations and both tops
-were run again with ``make signoff-CONFIG`` in the same clone and build
-folder. The own checks pass on the base and the ECO layouts. Open items
-are below and in ``signoff/pending``; see the runs index.
+Signed off. One ``make signoff`` from a clean clone gave SIGNOFF PASS on
+``dsk_lane``, ``dsk_skew``, ``bowfell_dsk``, ``dsk_lane_eco`` and
+``bowfell_dsk_eco``, and the 13 own checks on the base and the ECO layouts
+passed, with no rerun (run r13). Then ``make signoff-release`` in the same clone ran ``signoff run --release`` on every configuration: SIGNOFF PASS on all five, ``record`` included. The RTL is at commit
+6c448a0 (the freeze of 76260cd and one change for design review DR-21 and
+DR-22, see the implementation plan). Open items are below and in
+``signoff/pending``; none of them fails a sign-off check.
 
 Deliverables
 ------------
@@ -69,7 +66,9 @@ Changes since the first full pass
   mismatch counts once in ``LANE_ERRORS`` and changes nothing else.
 * The top stitches its scan chains by clock net, which cut its hold buffers
   from 1,909 to 603 at r10b and 830 at r11.
-* ``make signoff`` orders its runs by what each reads and ends in a summary.
+* ``make signoff`` orders its runs by what each reads and ends in a summary,
+  and ``make signoff-release`` runs every configuration again with the
+  release bars.
 
 Open items
 ----------
@@ -97,27 +96,26 @@ Closed in this release:
   collect the views of the base and the ECO.
 * The top's hold buffers, fixed at their cause (scan hops between gated and
   free branches of the tree): 1,909 at r09, 830 at r11 (run r10).
+* One ``make signoff`` from a clean clone (run r13, commit 2901a43):
+  SIGNOFF PASS on all five configurations and 13 of 13 own checks, with no
+  rerun.
+* The release bars: ``signoff run --release`` on each of the five
+  configurations, in the same clone after the whole sign-off (``make
+  signoff-release``, run r13): SIGNOFF PASS on all five.
+* The integration notes carry the clock insertion, IR drop and scan chain
+  figures of the release's layouts (r13).
 
 Open (rows in ``signoff/pending`` where they name a check):
 
-* No single ``make signoff`` has given SIGNOFF PASS on all five
-  configurations. In run r11 one ``make signoff`` from a clean clone gave
-  SIGNOFF PASS on ``dsk_lane``; ``dsk_skew`` failed on mutants (25 of 30) and
-  the ECO lane on the slew of one rerouted net. Both were fixed at their
-  cause and run again with ``make signoff-CONFIG`` in the same clone and
-  build; the lane runs used the bench before the skew runs were sharpened.
-* ``signoff run --release`` ran on ``dsk_lane`` only (working tree, the same
-  layouts): 28 checks passed and ``record`` failed, because the working
-  tree's ``runs/signoff.csv`` still held the r09 figures (synthesis 11,648
-  cells against 12,009). It was not run on the other four configurations
-  for lack of time.
 * ``realign-no-fit-place``: found by reasoning, a lane whose events would come
   W cycles after the step that opens their round fits no realign offset and
   can lose lock a few times until its event in the step cycle moves the
   timer. No bench run aims at that cycle.
-* ``mutant30-equiv``: the equivalence tool leaves top mutant 30 undecided; the
-  bounded check ``mutant30-bmc`` (depth 10, about 5 minutes) stands in and
-  passes, and fails on a mutant that changes a port.
+* ``mutant30-equiv``: the equivalence tool leaves top mutant 30 undecided,
+  and so did ABC's PDR on the bounded check's miter (stopped at 40 minutes)
+  and ABC's dsec on the two lane partitions (``mutant30-dsec``, about 5
+  minutes). The bounded check ``mutant30-bmc`` (depth 10, about 5 minutes)
+  stands in and passes, and fails on a mutant that changes a port.
 * ``eco-scan-flops``: the 9 flops that the ECO adds per lane partition are in
   no scan chain.
 * Top mutant 11 survives in sign-off: it shows only at the 256th loss of
@@ -126,8 +124,7 @@ Open (rows in ``signoff/pending`` where they name a check):
   Skew mutant 2 is argued equivalent at the pins, without a proof.
 * The parity check misses an even number of flipped bits, and the bench
   does not reach a re-read or a skipped read after a new setting.
-* The integration notes give the clock, IR and scan figures of the r09
-  layouts (commit 91d20f8); r11 and r12 hold those of the release.
-* ``bench-table-bad``, ``bench-mutant-11`` and ``mutant30-bmc`` run outside CI
-  (each needs a 9-minute bench build or a 5-minute proof); each was seen to
-  act as stated once, in this release's work.
+* ``bench-table-bad``, ``bench-mutant-11``, ``mutant30-bmc`` and
+  ``mutant30-dsec-bad`` run outside CI (each needs a 9-minute bench build
+  or a proof of minutes); each was seen to act as stated once, in this
+  release's work.

@@ -317,3 +317,58 @@ judged only once a tree exists. Area is the standard-cell area in um2.
      - 0
      - 20,978
      - :doc:`r12_eco`
+   * - r13
+     - 2901a43
+     - ``dsk_lane``
+     - one whole ``make signoff`` from a clean clone, SIGNOFF PASS
+     - +39.9
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 16,091
+     - :doc:`r13_release`
+   * - r13
+     - 2901a43
+     - ``dsk_skew``
+     - one whole ``make signoff`` from a clean clone, SIGNOFF PASS
+     - +44.6
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 38,914
+     - :doc:`r13_release`
+   * - r13
+     - 2901a43
+     - ``bowfell_dsk``
+     - one whole ``make signoff`` from a clean clone, SIGNOFF PASS
+     - +83.0
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 20,978
+     - :doc:`r13_release`
+   * - r13
+     - 2901a43
+     - ``dsk_lane_eco``
+     - one whole ``make signoff`` from a clean clone, SIGNOFF PASS
+     - +33.6
+     - 0
+     - +13.6 (FF)
+     - 0
+     - 0
+     - 16,378
+     - :doc:`r13_release`
+   * - r13
+     - 2901a43
+     - ``bowfell_dsk_eco``
+     - one whole ``make signoff`` from a clean clone, SIGNOFF PASS
+     - +83.0
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 20,978
+     - :doc:`r13_release`

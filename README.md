@@ -13,48 +13,46 @@ Release 1.0 adds a parity bit to every FIFO entry as an engineering change
 
 ![Top-level layout with the parity ECO in its four lane partitions](doc/images/bowfell_dsk_eco.png)
 
-**Status: every configuration has SIGNOFF PASS, but not from one `make signoff`.** The RTL is at commit 6c448a0
+**Status: signed off. One `make signoff` from a clean clone gave SIGNOFF PASS on all five configurations, and every own check passed (run r13, commit 2901a43).** The RTL is at commit 6c448a0
 (the freeze of 76260cd and one change for design review DR-21 and DR-22,
-see the implementation plan). Run r11 laid every level out from a clean
-clone and ran the whole sign-off of the five configurations: `dsk_lane`
-SIGNOFF PASS, `dsk_skew` SIGNOFF PASS, `bowfell_dsk`
-SIGNOFF PASS, `dsk_lane_eco` SIGNOFF PASS and `bowfell_dsk_eco`
-SIGNOFF PASS. These verdicts did not come from one `make signoff`: its
-skew run failed on mutants and the ECO lane on one net's slew, and after
-the fixes (commits c6899be and edb1ccb) those configurations and both tops
-were run again with `make signoff-CONFIG` in the same clone and build
-folder, and `make signoff-summary` there then read 18 of 18 configurations
-and own checks passed. The own checks pass on the base and the ECO layouts. Open items
-are below and in `signoff/pending`; see [runs](runs/index.rst).
+see the implementation plan). Run r13 laid every level and the ECO out from
+an empty build folder and ran the whole sign-off in order: `dsk_lane`,
+`dsk_skew`, `bowfell_dsk`, `dsk_lane_eco` and `bowfell_dsk_eco` SIGNOFF
+PASS, and the 13 own checks on the base and the ECO layouts passed
+(`build/signoff_logs/summary.txt`: 18 of 18). Then `make signoff-release` in the same clone ran `signoff run --release` on every configuration: SIGNOFF PASS on all five, `record` included. Open items,
+none of which fails a sign-off check, are below and in `signoff/pending`;
+see [runs](runs/index.rst).
 
 ## Targets and results
 
-Figures come from run r11 and, for the ECO, r12 (the RTL of commit 6c448a0,
-layouts rebuilt from a clean clone; the lane runs on the bench of commits
-92ea79f and c6899be, the skew and both tops on that of edb1ccb; see
-[r11](runs/r11_closure.rst) and [r12](runs/r12_eco.rst)) unless the source
-says otherwise.
+Figures come from run r13 (a clean clone of commit 2901a43: the RTL of
+commit 6c448a0, the bench of commit edb1ccb; see [r13](runs/r13_release.rst)),
+unless the source says otherwise. Its layouts and recorded figures are
+byte for byte those of runs r11 and r12, which give the before-and-after
+figures of the ECO ([r11](runs/r11_closure.rst), [r12](runs/r12_eco.rst)). Commits after 2901a43
+change only documents, run records, the text of a pending row and the
+mutant 30 attempt outside sign-off (`mutant30-dsec`).
 
 | Target (specification) | Bound | Measured | Run, commit |
 |---|---|---|---|
-| Block clock, setup at SS | 941 ps, 5% OCV, 28 ps uncertainty | lane +39.9 ps, skew +44.6 ps, top +83.0 ps; with the ECO lane +33.6 ps, top +83.0 ps | sign-off r11 (lane 92ea79f, skew and tops edb1ccb, ECO lane c6899be) |
-| Hold at FF | 8 ps uncertainty, 0 ps or more | lane +10.4 ps, skew +5.2 ps, top +8.5 ps; with the ECO lane +13.6 ps, top +8.5 ps | sign-off r11 |
-| Flat timing across the levels | SS and FF, both modes | SS setup +35.5 ps, SS hold +26.2 ps, FF hold +8.9 ps, FF setup +235.7 ps; with the ECO +34.5, +26.2, +8.9, +235.1 ps | `flat-timing`, r11 layouts (RTL 6c448a0) |
-| Latency, west pin to east pin | 13 cycles at most | 12 cycles, also with the ECO | bench, r11 |
-| Output rate | 425 Gb/s, no gaps | 425 Gb/s, 0 gaps, also with the ECO | bench, r11 |
-| Parity ECO: injected FIFO bit errors | each counted once, none on clean traffic | 64 of 64 counted, 0 on the clean run | bench of `dsk_lane_eco`, r11/r12 |
-| Outline | about 1.4 times taller than wide | 225.07 x 306.18 um, 1.360 | floorplan check, r11 |
-| Die area at RTL freeze (locked goals) | within 1% | lane 9,629.8, skew 16,628.2, top 68,912.5 um2 | sign-off, r11 |
-| Utilization at RTL freeze | lane 53%, skew 48% | lane 53.09%, skew 48.22% (placed) | floorplan check, r11 |
-| Channels between partitions | 12 um at most | 10.80 to 11.66 um | floorplan check, r11 |
-| SLVT share at each level | 28% at most | lane 5.95%, skew 8.78%, top 8.42% (ECO lane 5.87%) | `targets-check`, r11 |
-| Static IR drop, each level's share | 1.5% | lane 0.39%, skew 0.31%, top 1.18%; ECO lane 0.41%, ECO top 1.19% | sign-off, r11 |
-| Static IR drop, levels added | 3% per rail, also at FF | 1.62% at most in the own analysis (activity 0.5) | `targets-check`, r11 |
-| Coverage | 90% of lines and branches | top 99.8% / 99.5%; skew 100% / 100% | sign-off, r11 |
-| Mutants caught | 26 of 30 | lane 30 of 30, skew 29 of 30, top 28 of 30; ECO lane 29 of 30, ECO top 28 of 30 | sign-off, r11 |
-| Routing layers | M5 lane, M6 skew, M7 top | as specified | sign-off routing, r11 |
-| Cells, synthesis | plan 19,000 / 22,000 / 11,000, corrected to the measured size | 12,009 / 24,816 / 9,963 (ECO lane 12,423) | synthesis of 6c448a0, r11 |
-| Cells, routed without fill | | 16,091 / 38,914 / 20,978 (ECO lane 16,378) | r11, `make cell-classes` |
+| Block clock, setup at SS | 941 ps, 5% OCV, 28 ps uncertainty | lane +39.9 ps, skew +44.6 ps, top +83.0 ps; with the ECO lane +33.6 ps, top +83.0 ps | sign-off r13, 2901a43 |
+| Hold at FF | 8 ps uncertainty, 0 ps or more | lane +10.4 ps, skew +5.2 ps, top +8.5 ps; with the ECO lane +13.6 ps, top +8.5 ps | sign-off r13 |
+| Flat timing across the levels | SS and FF, both modes | SS setup +35.5 ps, SS hold +26.2 ps, FF hold +8.9 ps, FF setup +235.7 ps; with the ECO +34.5, +26.2, +8.9, +235.1 ps | `flat-timing`, r13 |
+| Latency, west pin to east pin | 13 cycles at most | 12 cycles, also with the ECO | bench, r13 |
+| Output rate | 425 Gb/s, no gaps | 425 Gb/s, 0 gaps, also with the ECO | bench, r13 |
+| Parity ECO: injected FIFO bit errors | each counted once, none on clean traffic | 64 of 64 counted, 0 on the clean run | bench of `dsk_lane_eco`, r13 |
+| Outline | about 1.4 times taller than wide | 225.07 x 306.18 um, 1.360 | floorplan check, r13 |
+| Die area at RTL freeze (locked goals) | within 1% | lane 9,629.8, skew 16,628.2, top 68,912.5 um2 | sign-off, r13 |
+| Utilization at RTL freeze | lane 53%, skew 48% | lane 53.09%, skew 48.22% (placed) | floorplan check, r13 |
+| Channels between partitions | 12 um at most | 10.80 to 11.66 um | floorplan check, r13 |
+| SLVT share at each level | 28% at most | lane 5.95%, skew 8.78%, top 8.42% (ECO lane 5.87%) | `targets-check`, r13 |
+| Static IR drop, each level's share | 1.5% | lane 0.39%, skew 0.31%, top 1.18%; ECO lane 0.41%, ECO top 1.19% | sign-off, r13 |
+| Static IR drop, levels added | 3% per rail, also at FF | 1.62% at most in the own analysis (activity 0.5) | `targets-check`, r13 |
+| Coverage | 90% of lines and branches | top 99.8% / 99.5%; skew 100% / 100%; lane 100% / 99.0% | sign-off, r13 (lane and skew from the release runs) |
+| Mutants caught | 26 of 30 | lane 30 of 30, skew 29 of 30, top 28 of 30; ECO lane 29 of 30, ECO top 28 of 30 | sign-off, r13 (lane and skew from the release runs) |
+| Routing layers | M5 lane, M6 skew, M7 top | as specified | sign-off routing, r13 |
+| Cells, synthesis | plan 19,000 / 22,000 / 11,000, corrected to the measured size | 12,009 / 24,816 / 9,963 (ECO lane 12,423) | synthesis in r13 (RTL 6c448a0) |
+| Cells, routed without fill | | 16,091 / 38,914 / 20,978 (ECO lane 16,378) | r11 and r13 (the same layouts), `make cell-classes` |
 
 ## Closed and open
 
@@ -81,27 +79,29 @@ Closed in this release:
   collect the views of the base and the ECO.
 * The top's hold buffers, fixed at their cause (scan hops between gated and
   free branches of the tree): 1,909 at r09, 830 at r11 (run r10).
+* One `make signoff` from a clean clone (run r13, commit 2901a43): SIGNOFF
+  PASS on `dsk_lane`, `dsk_skew`, `bowfell_dsk`, `dsk_lane_eco` and
+  `bowfell_dsk_eco`, and 13 of 13 own checks, with no rerun.
+* The release bars: `signoff run --release` on each of the five
+  configurations, in the same clone after the whole sign-off (`make
+  signoff-release`, run r13): SIGNOFF PASS on all five.
+* The integration notes carry the clock insertion, IR drop and scan chain
+  figures of the release's layouts (r13).
 
-Open (rows in `signoff/pending` where they name a check):
+Open (rows in `signoff/pending` where they name a check; none of them fails
+a sign-off check):
 
-* No single `make signoff` has given SIGNOFF PASS on all five
-  configurations. In run r11 one `make signoff` from a clean clone gave
-  SIGNOFF PASS on `dsk_lane`; `dsk_skew` failed on mutants (25 of 30) and
-  the ECO lane on the slew of one rerouted net. Both were fixed at their
-  cause and run again with `make signoff-CONFIG` in the same clone and
-  build; the lane runs used the bench before the skew runs were sharpened.
-* `signoff run --release` ran on `dsk_lane` only (working tree, the same
-  layouts): 28 checks passed and `record` failed, because the working
-  tree's `runs/signoff.csv` still held the r09 figures (synthesis 11,648
-  cells against 12,009). It was not run on the other four configurations
-  for lack of time.
 * `realign-no-fit-place`: found by reasoning, a lane whose events would come
   W cycles after the step that opens their round fits no realign offset and
   can lose lock a few times until its event in the step cycle moves the
   timer. No bench run aims at that cycle.
-* `mutant30-equiv`: the equivalence tool leaves top mutant 30 undecided; the
-  bounded check `mutant30-bmc` (depth 10, about 5 minutes) stands in and
-  passes, and fails on a mutant that changes a port.
+* `mutant30-equiv`: the equivalence tool leaves top mutant 30 undecided, and
+  so did two attempts with open tools in run r13's time: ABC's PDR on the
+  bounded check's miter (stopped at 40 minutes in frame 6) and ABC's dsec
+  on the two lane partitions (`mutant30-dsec`, undecided after about 5
+  minutes; it finds its bad input different). The bounded check
+  `mutant30-bmc` (depth 10, about 5 minutes) stands in and passes, and
+  fails on a mutant that changes a port.
 * `eco-scan-flops`: the 9 flops that the ECO adds per lane partition are in
   no scan chain.
 * Top mutant 11 survives in sign-off: it shows only at the 256th loss of
@@ -110,11 +110,10 @@ Open (rows in `signoff/pending` where they name a check):
   Skew mutant 2 is argued equivalent at the pins, without a proof.
 * The parity check misses an even number of flipped bits, and the bench
   does not reach a re-read or a skipped read after a new setting.
-* The integration notes give the clock, IR and scan figures of the r09
-  layouts (commit 91d20f8); r11 and r12 hold those of the release.
-* `bench-table-bad`, `bench-mutant-11` and `mutant30-bmc` run outside CI
-  (each needs a 9-minute bench build or a 5-minute proof); each was seen to
-  act as stated once, in this release's work.
+* `bench-table-bad`, `bench-mutant-11`, `mutant30-bmc` and
+  `mutant30-dsec-bad` run outside CI (each needs a 9-minute bench build or
+  a proof of minutes); each was seen to act as stated once, in this
+  release's work.
 
 ## What you need
 
@@ -143,6 +142,7 @@ ends with a line `N passed, N failed`.
 | `make eco-rtl`, `make eco-dsk_lane`, `make eco-top` | the parity patch on a copy of the RTL, the ECO on the routed lane partition, the top with the changed lanes |
 | `make handoff`, `make handoff-eco` | the hand-off views of the base and of the ECO in `build/handoff` and `build/handoff_eco` |
 | `make signoff` | every level and the ECO to GDS, the whole sign-off of the five configurations in order, the own checks and a summary |
+| `make signoff-release` | after `make signoff`, every configuration again with `signoff run --release` in the same order, and a summary of the verdicts in `build/signoff_release_logs` |
 | `make ci` | the CI checks |
 | `make model` | the protocol models (outside CI) |
 
