@@ -31,6 +31,10 @@ include tools/sim.mk
 -include eco/bench.mk
 -include flow/eco.mk
 -include flow/eco_top.mk
+-include eco/eco2.mk
+-include eco/bench2.mk
+-include flow/eco2.mk
+-include flow/eco2_top.mk
 -include flow/signoff.mk
 -include model/murphi/model.mk
 
@@ -93,8 +97,8 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench
 CI_SIGNOFF_CHECKS_bowfell_dsk ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 8
 CI_LOG := build/ci
-CI_STEPS := $(addprefix ci-signoff-,bowfell_dsk dsk_lane dsk_skew) reset-xsim reset-xsim-bad synth place-dsk_lane ci-checks ci-checks-bad \
-  ci-equiv ci-equiv-bad $(addprefix ci-early-,bowfell_dsk dsk_lane dsk_skew) ci-floorplan
+CI_STEPS := synth place-dsk_lane $(addprefix ci-signoff-,bowfell_dsk dsk_lane dsk_skew) reset-xsim reset-xsim-bad \
+  ci-checks ci-checks-bad ci-equiv ci-equiv-bad $(addprefix ci-early-,bowfell_dsk dsk_lane dsk_skew) ci-floorplan
 
 # Step that each step needs
 CI_NEEDS_place-dsk_lane := synth
@@ -102,31 +106,43 @@ CI_NEEDS_ci-early-bowfell_dsk := synth
 CI_NEEDS_ci-early-dsk_skew := synth
 $(foreach step,ci-checks ci-checks-bad ci-equiv ci-equiv-bad ci-early-dsk_lane ci-floorplan,$(eval CI_NEEDS_$(step) := place-dsk_lane))
 
+# Threads of each step
+# Steps run side by side while their counts add up to CI_THREADS at most, and the earlier ones in CI_STEPS start first.
+# A step's run gets its count in every thread setting below, so that none of its tools takes more.
+CI_THREADS ?= 14
+CI_THREAD_SETTINGS := CI_CORES SYNTH_THREADS LAYOUT_THREADS EQUIV_THREADS SIM_THREADS
+
+# Keep the flow's eight threads for synthesis and placement, so that CI places with the settings of make place.
+# They go first, and the top's sign-off, the longest step, starts on its eight when placement ends.
+CI_THREADS_synth := 8
+CI_THREADS_place-dsk_lane := 8
+CI_THREADS_ci-signoff-bowfell_dsk := $(CI_CORES)
+
+# Give the partitions' sign-off runs four threads, because a run compiles its bench on four whatever it is given.
+$(foreach level,dsk_lane dsk_skew,$(eval CI_THREADS_ci-signoff-$(level) := 4))
+
+# Checks beside the top's sign-off
+$(foreach step,ci-checks ci-checks-bad ci-equiv ci-equiv-bad $(addprefix ci-early-,$(LEVELS)),$(eval CI_THREADS_$(step) := 6))
+CI_THREADS_reset-xsim := 4
+CI_THREADS_reset-xsim-bad := 4
+CI_THREADS_ci-floorplan := 1
+
+# Steps that share build files, one at a time in list order
+# Every step from synthesis on remakes the netlist stamps among its prerequisites, each through one temporary file per level,
+# and ci-equiv and ci-equiv-bad both write build/dsk_lane/ci_place.v, so these steps never overlap.
+# The two reset runs take a second each and follow one another, so that two runs of the simulator never share its work.
+$(foreach step,synth place-dsk_lane ci-checks ci-checks-bad ci-equiv ci-equiv-bad $(addprefix ci-early-,$(LEVELS)) ci-floorplan,$(eval CI_QUEUE_$(step) := flow))
+$(foreach step,reset-xsim reset-xsim-bad,$(eval CI_QUEUE_$(step) := reset))
+
 .PHONY: ci $(CI_STEPS) $(addprefix ci-signoff-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS))
 
+# Run the steps from a table of step, threads, need and queue, with '-' for none
 ci:
 	@mkdir -p $(CI_LOG)
-	@rm -f $(CI_LOG)/steps.txt
-	@echo "ci: $(words $(CI_STEPS)) steps, sign-off checks $(CI_SIGNOFF_CHECKS), logs in $(CI_LOG)"
-	@run_step() { \
-	  step=$$1; need=$$2; start=$$(date +%s); \
-	  if [ -n "$$need" ] && ! grep -q "^$$need passed" $(CI_LOG)/steps.txt; then \
-	    result=failed; echo "ci: $$step not run, because $$need failed"; \
-	  else \
-	    echo "ci: $$step started, log in $(CI_LOG)/$$step.log"; \
-	    if $(MAKE) --no-print-directory $$step 2>&1 | tee $(CI_LOG)/$$step.log; then result=passed; else result=failed; fi; \
-	  fi; \
-	  seconds=$$(($$(date +%s) - start)); \
-	  echo "ci: $$step $$result in $$seconds s"; \
-	  echo "$$step $$result $$seconds" >> $(CI_LOG)/steps.txt; \
-	}; \
-	$(foreach step,$(CI_STEPS),run_step $(step) "$(CI_NEEDS_$(step))";) \
-	echo "ci: step, result and seconds"; \
-	awk '{ printf "  %-22s %-7s %6d\n", $$1, $$2, $$3 }' $(CI_LOG)/steps.txt; \
-	passed=$$(grep -c ' passed ' $(CI_LOG)/steps.txt); failed=$$(grep -c ' failed ' $(CI_LOG)/steps.txt); \
-	echo "ci: $$(awk '{ total += $$3 } END { print total }' $(CI_LOG)/steps.txt) s in all"; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@rm -f $(CI_LOG)/steps.txt $(CI_LOG)/*.exit $(CI_LOG)/*.exit.new
+	@echo "ci: $(words $(CI_STEPS)) steps on at most $(CI_THREADS) threads, sign-off checks $(CI_SIGNOFF_CHECKS), logs in $(CI_LOG)"
+	@printf '%s\n' $(foreach step,$(CI_STEPS),"$(step) $(CI_THREADS_$(step)) $(or $(CI_NEEDS_$(step)),-) $(or $(CI_QUEUE_$(step)),-)") \
+	  | bash scripts/ci_steps.sh $(CI_LOG) $(CI_THREADS) "$(MAKE)" "$(CI_THREAD_SETTINGS)"
 
 # Sign-off checks of the RTL and the bench
 $(addprefix ci-signoff-,$(LEVELS)): ci-signoff-%:
