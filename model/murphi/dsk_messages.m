@@ -32,6 +32,9 @@ const
   -- candidate rule for a lane that fails the misphase check in a step cycle
   STEP_MISS_MOVES : false;
 
+  -- step grace of release 1.1: a lane one phase behind just after a step keeps its lock and sends no event
+  STEP_GRACE : true;
+
   -- falls of the deskewed output allowed once the line is calm
   CALM_FALLS : 0;
 
@@ -43,6 +46,7 @@ const
   DECODE_ERRORS : false;
   SECOND_NOT_GOOD : false;
   SLIP_LOCKED : false;
+  NO_FIT_CHECK : true;
   FAULT : 0;
 
 type
@@ -102,6 +106,8 @@ var
   moved_latest : lane_t;
   step_miss : boolean;
   round_phase : fifth_t;
+  step_age : 0 .. 2;
+  moved_since_lock : array [lane_t] of boolean;
   stamp : array [lane_t] of stamp_r;
   second_event : boolean;
   moved_in_phase : array [lane_t] of boolean;
@@ -137,9 +143,18 @@ begin
   return false;
 end;
 
+-- Phase of the round that an event in the later of a confirming lane's two cycles would join
+function later_phase(i : lane_t) : fifth_t;
+begin
+  if lane[i].next = 1 & step_due() & !(moved_step & MOVED_STEP_HOLDS_PHASE) then
+    return (round_phase + 1) % 5;
+  endif;
+  return round_phase;
+end;
+
 -- Cycles to the lane's next marker word after realignment
 -- A marker that starts before the realign offset lies in the realigned word that began one cycle earlier.
--- A confirming lane takes that cycle when the present phase already puts the marker there.
+-- A confirming lane takes the later cycle when that cycle's phase puts the marker there, and the earlier one otherwise.
 function wait(i : lane_t) : timer_t;
 var early : boolean;
 begin
@@ -148,7 +163,7 @@ begin
     if lane[i].state = LOCKED then
       early := lane[i].fifth < lane[i].realign;
     elsif lane[i].state = CONFIRM then
-      early := lane[i].fifth < round_phase;
+      early := lane[i].fifth < later_phase(i);
     endif;
   endif;
   if early then
@@ -273,8 +288,10 @@ begin
     carry := 0;
     moved_step := false;
     step_miss := false;
+    step_age := 2;
   endif;
   am_lock[i] := true;
+  moved_since_lock[i] := false;
   undefine moved_latest;
 end;
 
@@ -339,6 +356,7 @@ begin
     undefine moved_step;
     undefine moved_latest;
     undefine step_miss;
+    step_age := 2;
     if DROP_STAMPS then
       undefine stamp;
       second_event := false;
@@ -511,6 +529,18 @@ begin
     carry := carry + 5 * step_in - FIFTHS;
   endif;
 
+  -- note the moves and moved steps for the no-fit check, and the step of the phase for step grace
+  if moving | (step_miss & judged) | hold then
+    for j : lane_t do
+      moved_since_lock[j] := true;
+    endfor;
+  endif;
+  if hold then
+    step_age := 2;
+  else
+    step_age := 0;
+  endif;
+
   -- open the next round
   round_phase := phase;
   moved_step := moving | (step_miss & judged);
@@ -601,7 +631,11 @@ begin
         skew_lock(i);
       else
         skew_lock(i);
-        skew_event(i, q, early);
+
+        -- give no event where neither phase fits and the word ends in the later cycle, past the step
+        if !(early & q >= lane[i].realign) then
+          skew_event(i, q, early);
+        endif;
       endif;
     else
       lane[i].state := SEARCH;
@@ -611,10 +645,23 @@ begin
     endif;
 
   case LOCKED:
-    if MISPHASE_CHECK & wrap5(q - round_phase - lane[i].realign) != 0 then
+    if STEP_GRACE & step_age = 1 & q >= lane[i].realign
+       & wrap5(q - round_phase - lane[i].realign) != 0 & wrap5(q - round_phase + 1 - lane[i].realign) = 0 then
+      -- keep a lane one phase behind in the first cycle after a step, and send no event
+      -- Its marker of phase 4 comes in the step cycle of the long round and moves the timer.
+      if valid then
+        decode(i, m);
+      endif;
+      if m = LOSE then
+        lose_lock(i);
+      endif;
+    elsif MISPHASE_CHECK & wrap5(q - round_phase - lane[i].realign) != 0 then
       -- drop a lane whose marker is not at bit 5p
       if MOVE_KEEPS_LOCK then
         assert !moved_in_phase[i] "timer move drops a lane that was in phase";
+      endif;
+      if NO_FIT_CHECK then
+        assert moved_since_lock[i] "lane fails the misphase check with no timer move since its lock";
       endif;
       if STEP_MISS_MOVES & MOVING_TIMER & step_due() then
         step_miss := true;
@@ -660,6 +707,7 @@ ruleset d : spread_t; f : fifth_t; settle : boolean do
       lane[j].may_move := false;
       am_lock[j] := false;
       moved_in_phase[j] := false;
+      moved_since_lock[j] := false;
     endfor;
     lane[0].next := 1;
     lane[0].fifth := f;
@@ -671,6 +719,7 @@ ruleset d : spread_t; f : fifth_t; settle : boolean do
     undefine moved_latest;
     undefine step_miss;
     round_phase := 0;
+    step_age := 2;
     undefine stamp;
     second_event := false;
     deskewed := false;
@@ -726,6 +775,11 @@ begin
       delta := step_in;
     endif;
     step_in := step_in - delta;
+  endif;
+  if step_age + delta >= 2 then
+    step_age := 2;
+  else
+    step_age := step_age + delta;
   endif;
   for j : lane_t do
     lane[j].next := lane[j].next - delta;

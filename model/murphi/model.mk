@@ -7,7 +7,7 @@ MESSAGES := $(MURPHI_DIR)/dsk_messages.m
 READ_LOOP := $(MURPHI_DIR)/dsk_read_loop.m
 MAP_RUN := DECODE_ERRORS=true SPREAD=0 MOVES=1
 STEADY := CALM_LOSS_COUNTS=true
-BIT_TIMER := PHASE_TIMER=false CALM_LOSS_COUNTS=true CALM_FALLS=1
+BIT_TIMER := PHASE_TIMER=false CALM_LOSS_COUNTS=true CALM_FALLS=1 NO_FIT_CHECK=false STEP_GRACE=false
 OLD_PHASE := PHASE_TIMER=false MISPHASE_CHECK=false MOVING_TIMER=false CLOSING_ROUND=false SECOND_NOT_GOOD=true CALM_FALLS=1
 HALF_SPREAD := "SPREAD=5 * HALF + 4"
 WIDE_CALM := "CALM_SPREAD=5 * CAPACITY - 2"
@@ -49,7 +49,7 @@ model-variants:
 	-$(MURPHI_RUN) read_loop_margin_1 $(READ_LOOP) pass "BOUND=2 * DEPTH - 1" MARGIN=1
 	-$(MURPHI_RUN) read_loop_wrap $(READ_LOOP) "entry overwritten before it is read" "BOUND=2 * DEPTH" MARGIN=1
 	-$(MURPHI_RUN) messages_half $(MESSAGES) pass $(HALF_SPREAD)
-	-$(MURPHI_RUN) messages_new_round $(MESSAGES) pass CLOSING_ROUND=false
+	-$(MURPHI_RUN) messages_new_round $(MESSAGES) pass CLOSING_ROUND=false NO_FIT_CHECK=false
 	-$(MURPHI_RUN) messages_guard_capacity $(MESSAGES) pass GUARD=CAPACITY
 	-$(MURPHI_RUN) messages_calm_wide $(MESSAGES) pass $(WIDE_CALM) $(STEADY)
 	-$(MURPHI_RUN) messages_guard_short $(MESSAGES) "deskewed again once the line is calm" "GUARD=CAPACITY - 1" $(WIDE_CALM)
@@ -74,6 +74,7 @@ model-faults:
 	-$(MURPHI_RUN) messages_old_phase $(MESSAGES) "good round holds a marker that is not at bit 5p" $(OLD_PHASE)
 	-$(MURPHI_RUN) messages_old_phase_half $(MESSAGES) "good round holds a marker that is not at bit 5p" $(OLD_PHASE) $(HALF_SPREAD)
 	-$(MURPHI_RUN) messages_no_misphase_check $(MESSAGES) "good round holds a marker that is not at bit 5p" MISPHASE_CHECK=false SECOND_NOT_GOOD=true
+	-$(MURPHI_RUN) messages_no_fit_1v0 $(MESSAGES) "lane fails the misphase check with no timer move since its lock" STEP_GRACE=false
 	-$(MURPHI_RUN) messages_steady_bit_timer $(MESSAGES) "falls too often on a calm line, by a loss of lock" $(BIT_TIMER)
 	-$(MURPHI_RUN) messages_fixed_timer $(MESSAGES) "falls too often on a calm line, at a close" MOVING_TIMER=false
 	-$(MURPHI_RUN) messages_stale $(MESSAGES) "good round holds markers of different rounds" DROP_STAMPS=false
