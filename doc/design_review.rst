@@ -257,3 +257,200 @@ freeze.
        ``test=round_phase`` for the misphase check; ``test=step_sweep``
        places a lane on every cycle from 8 before to 8 after a step and
        holds each place for at least 10 rounds.
+
+Review of the step-grace change
+-------------------------------
+
+These cases came from a reading of the specification and the implementation
+plan with the step-grace change, worked through concrete cases. Nothing here
+was run on the RTL, the bench or the message model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-23
+     - A group sits just after a step, where the timer's lane left it (the
+       form of DR-16), and its earliest lane locks again at the place that
+       fits no realign offset. At the step from phase 0 to 1 that lane
+       starts its marker at offset 3 of the step cycle's word, and the others
+       start at offset 7 of that word and in the next three words. The lane
+       takes the earlier cycle's phase and its neighbours the later one. Its
+       marker of phase 4 then ends in the step cycle of the round of phase
+       4, 1,200 cycles after the other lanes' events of that round. Three
+       lanes are out of capacity in that round, so the skew trigger fires,
+       and the moved step leaves the other lanes on the wrong side, so each
+       loses lock once at its next marker. The section Step grace says that
+       none of this fires the trigger. The same happens in the form where the
+       marker ends in the step cycle of the round of phase 4.
+     - serious
+     - Step grace is to name this form. When no lane of the group lies
+       before the step, the lane's event of phase 4 gives one round with the
+       rest of the group out of capacity, and the group's other lanes lose
+       lock once and lock again in phase. Taking the later cycle's phase at
+       the place is no cure, since a lane that does so stays in the step
+       cycle and never gives an event.
+     - Review script at W = 1,200, with the group locked before and with the
+       lane. No bench run places a group after the step with its earliest
+       lane at the place. That run does not exist yet.
+   * - DR-24
+     - Lanes of one group on both sides of a step, with the lanes after the
+       step locked first. The round that closes at the old step holds their
+       events from its first cycles and the other lanes' events from its
+       last cycles, so the round is judged with the lanes after the step out
+       of capacity (skew trigger) before the timer moves. These lanes then
+       lose lock at their next marker. The text says only that the group is
+       judged whole in the next round.
+     - minor
+     - Realignment and the round phase is to state that the round at the old
+       step is judged with the group split, so the skew and lost-lock causes
+       can each fire once. The rule itself is not changed by the step grace.
+     - Review script, one lane 1 or 2 words before the step and another 1
+       or 3 words after it. Bench coverage to be confirmed
+       (``test=round_phase``).
+   * - DR-25
+     - A lane in step grace gives no event, so a move made by its group's
+       lanes before the step does not see it. With those lanes 61 to 539
+       cycles before the step, the first move leaves the lane in grace fewer
+       than 540 cycles before the next step, and its first event moves the
+       timer a second time. The text says that a group moved once is never
+       moved again.
+     - minor
+     - State the exception. No lane loses lock, and one more round is
+       dropped, so the group is good about one spacing later.
+     - Review script, group lanes 61, 62, 300 and 508 cycles before the
+       step, and another lane 1 to 541 cycles before a step with its lock up
+       to four rounds after the lane in grace.
+   * - DR-26
+     - A lane whose confirming marker would give its event in a round that a
+       moved step ends locks with that round's phase. The moved step keeps
+       this phase for the next round, so the lane's first predicted marker
+       fails the misphase check. It loses lock once, counted and judged by
+       the trigger, even though it locked after the timer decided to move.
+       This holds at every offset for each event cycle from the one after
+       the old step to the moved step. The sentence saying that every lane sees
+       exactly one phase step between two of its markers does not hold for
+       it.
+     - minor
+     - State it with the lanes that locked on the wrong side of the old
+       step. Showing the lanes a copy one phase behind until the moved step
+       would avoid the loss, by reasoning, but not for a lane judged in the
+       cycle before the old step, so the text change is preferred.
+     - Review script, moved steps 61, 500 and 599 cycles after the old step,
+       all 25 offsets. A bench run does not exist yet.
+   * - DR-27
+     - At W = 1,200, lanes that span half a spacing or more (600 cycles,
+       counted around the spacing) never settle. A group of eight lanes
+       spread over 20 to 300 words plus one lane 480 to 616 words after the
+       group's latest lane is unstable from a span of 600 cycles. Each move
+       leaves some lanes on the wrong side. With spreads of 60 to 508 words
+       this gave 8 or 9 moves in 40 rounds and 10 to 17 losses of lock in
+       the last 20 rounds. At W = 3,000 the
+       same lanes settle after at most one move. The section Deskewed output
+       says only that such a skew is judged against the wrong round.
+     - minor at the standard spacing
+     - Add to the limits that lanes spanning half a spacing keep losing lock,
+       which the trigger counts. Tests at short spacings keep the span of a
+       port's lanes below half a spacing, or expect these losses.
+     - Review script at W = 1,200 and 3,000. Whether the 600-word late lane
+       of ``test=round_phase`` meets it depends on the group's spread, to be
+       confirmed.
+   * - DR-28
+     - A lane whose confirming marker ends in the step cycle of the round of
+       phase 4 fits there and locks normally. It then meets step grace at its
+       next four markers, so it gives no event in five judged rounds,
+       counting the round it locks in. The text says at most four rounds.
+     - minor
+     - Say that the four rounds follow the round in which the lane locks,
+       and name this form next to the place that fits no realign offset.
+     - Review script. The lone lane gives 3, 2, 1 and 0 grace markers when
+       it locks at the steps from phase 0, 1, 2 and 3, and 4 in this form.
+   * - DR-29
+     - The text leaves three points open. It does not say from which cycle
+       the half spacing of a restart counts (the lane's judgement or its
+       event), nor the round phase after a block reset, nor whether a
+       marker that fails the misphase check can be the searched marker of
+       the next lock. No case found fails on any choice.
+     - minor
+     - State each choice in the specification.
+     - Reading only.
+   * - DR-30
+     - A lone lane at every place from 9 cycles before to 9 cycles after a
+       step, at each of the five steps and all 25 offsets, from its first
+       lock.
+     - no change
+     - Each lane locks once and keeps lock. Five places at each step, except
+       the step into phase 4, meet step grace, and the timer moves at the
+       event of phase 4. Places before the
+       step move the timer at the first close, and places after it never do.
+       The rules of release 1.0 in the same script give up to four further
+       locks, as the text says.
+     - Review script at W = 1,200, 1,201, 1,203 and 3,000, 2,250 places each.
+       ``test=step_sweep`` to be confirmed.
+   * - DR-31
+     - Five lanes at the place at once, one in each offset class, from
+       SerDes lanes of different partitions, at the steps from phase 0, 1
+       and 2.
+     - no change
+     - All five meet grace together, their events of phase 4 move the timer
+       once, and every later round with all five is complete and in phase.
+     - Review script. A bench run with several lanes at the place does not
+       exist yet.
+   * - DR-32
+     - Moved steps against step grace. A lane in grace while another lane
+       moves the timer, and a locked lane with a moved step between the two
+       cycles of its event.
+     - no change
+     - The lane in grace never loses lock. At a moved step both cycles show
+       the same phase, so grace is not applied. The lane keeps lock when its
+       event is in the later cycle and loses it, on the wrong side, when it
+       is in the earlier one.
+     - Review script, 45 placements of the other lane and all 25 offsets at
+       the moved step. Bench coverage to be confirmed.
+   * - DR-33
+     - A block reset in mid-round with a lane in grace, the other lanes
+       losing lock while it is in grace, and missed markers and slips in
+       grace.
+     - no change
+     - After the reset the first lock restarts the timer and the lane fits.
+       A lane in grace alone keeps the timer running and moves it at its
+       event of phase 4. Missed grace markers count toward the three misses.
+       A missed marker of phase 4 gives no move and the lane locks again at
+       the place. A slip of 1 bit relocks at the place and meets grace again.
+     - Review script. ``test=resets`` and ``test=line_errors`` to be
+       confirmed for a lane in grace.
+   * - DR-34
+     - Random groups of 16 lanes, spread over 3 to 508 words, with late
+       locks, slips, missed markers and a timer lane that leaves, some placed
+       with their earliest lane at a step. Also two lanes half a spacing
+       apart.
+     - no change
+     - In 1,700 runs no complete round within capacity mixed markers of
+       different rounds or phases. All but 7 runs ended with five good
+       rounds. In each of the 7, a lane lost lock late in the run after a
+       slip or missed markers and locked again within the last five rounds.
+       The two lanes settle. By reading only, the step grace adds no stage
+       to the data path, so the latency of 12 cycles and the word in every
+       cycle are untouched.
+     - Review script. The message model's ``messages_no_fit_1v0`` and main
+       runs to be confirmed.
+
+The cases were worked by hand and then by a short script written from the
+text of the specification alone, without the RTL, the bench or the message
+model. The script plays the round timer and the lanes. Rounds last W cycles
+and W + 1 in phase 4, and the first step comes half a spacing after the
+first lock. The moved step and the lanes' copy of the phase two cycles ahead
+follow the text. Each lane has its own marker positions, locks at the
+confirming marker with the stated phase choice, fixes R, and applies the
+misphase check, step grace and the three-miss rule. The script ran at W =
+1,200, 1,201, 1,203 and 3,000 for the lone lane at every place around a
+step, and at W = 1,200 for the groups, moved steps, resets, missed markers,
+slips, lane spans and the random runs. With step grace turned off it gives
+the relocks of release 1.0, which checks the script against the text. It
+chooses the lock cycle as the origin of a restart, the next marker as the
+first searched marker after a loss of lock, and phase 0 after a block reset.

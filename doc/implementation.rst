@@ -238,3 +238,49 @@ Scan flops replace the functional flops after the floorplan, and chains are
 stitched by location after the first global placement: four chains in each
 partition, two in the top's ``clk`` domain and one in its ``mgmt_clk``
 domain. Clock gates pass the clock while ``scan_en`` is 1.
+
+Engineering changes
+-------------------
+
+Both changes after the freeze are kept as patches on a copy of the RTL and
+made on the routed, signed-off lane partition. Neither touches the skew
+partition or the top's own layout: the top of each release is the signed-off
+top with the changed lane partitions in place, checked by its own sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Change
+     - Partition
+     - Start
+     - Scan
+   * - 1.0
+     - FIFO parity (specification, section FIFO parity)
+     - ``dsk_lane``
+     - the signed-off lane partition
+     - 9 new plain flops, in no chain
+   * - 1.1
+     - step grace (specification, section Step grace)
+     - ``dsk_lane``
+     - the lane partition of release 1.0
+     - no new flop; the 9 parity flops swapped to scan flops and stitched
+       into the nearest link of a chain
+
+Step grace needs no new pin. The lane already receives the phase copy on
+``am_round_phase`` and keeps it one more cycle, which is all the rule reads,
+and a lane in grace shows itself to the skew partition only by giving no
+event, which the existing ``am_seen`` carries. The change therefore stays in
+``dsk_realign`` and ``dsk_fifo_wr``, and the partition's outline, pins, pin
+order, budgets and abstract stay as they are. A rule that put the lane's
+event into the closing round would have needed the skew partition as well,
+and a sixth realign offset in each offset class (R from 25 to 29) a wider
+realignment window and other skew arithmetic.
+
+The ECO stage of 1.1 copies the changed cones of the new netlist into the
+routed database of 1.0, keeps the new loads off the base flops' outputs and
+the ``am_round_phase`` ports with buffers, places the new cells beside their
+cones with the other cells locked, and routes the touched nets
+incrementally. The parity flops go into the chain link nearest to each, so
+that no chain is re-ordered. The chains of each lane partition then hold
+756, 757, 758 and 765 flops.

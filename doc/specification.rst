@@ -258,10 +258,21 @@ The moved step ends the open round without judging it: the events in that
 round are dropped, no snapshot is written, ``dsk_valid``, the deskew setting
 and the trigger are left as they are, and the phase does not step. The round
 that the moved step opens keeps the phase, and lasts ``W + 1`` cycles if it
-is 4. Every lane then still sees exactly one phase step between two of its
-markers, and a group that straddled the old step is judged whole in the next
+is 4. Every lane that locked before the move then still sees exactly one phase
+step between two of its markers, and a group that straddled the old step is judged whole in the next
 round. Lanes that locked on the wrong side of the old step fail the misphase
 check below and lock again in phase.
+
+A lane whose event would join a round that a moved step ends locks with that
+round's phase, and the moved step keeps that phase for the next round, so
+such a lane fails the misphase check at its next marker and locks again in
+phase, as a lane on the wrong side of the old step does. When the lanes of a
+group after the old step locked first, the round at the old step is judged
+with the group split, so the skew and lost-lock causes of the trigger can
+each fire once before the group settles. At the shortest spacings, lanes
+that span half a spacing or more are always split by some step and keep
+losing lock. Such lanes are out of capacity in any case, since 508 words are
+less than half the shortest spacing.
 
 A marker event joins the round that is open in the skew partition in the
 cycle the event arrives there, and one that arrives in the cycle of a step
@@ -290,20 +301,71 @@ A lane that locked while the phase disagreed with the rest of the round
 would stay 5 bits off for good. So at every predicted marker a locked lane
 checks that the marker starts at bit ``5p`` of its realigned word, ``p``
 being the phase of the round that the marker's event joins, which R tells.
-If it does not, the lane loses lock at once (a loss of lock like any other,
+If it does not, and the lane is not in step grace (section Step grace), it loses lock at once (a loss of lock like any other,
 counted and judged by the trigger) and searches again.
 
 One place fits no realign offset. Five rounds hold ``5W + 1`` cycles, but a
 lane in phase keeps its events ``d`` cycles after the step that opens their
 round, with ``d`` from 0 to ``W - 1``, and the five values of R cover only
 ``5W`` of these places. A lane whose events would come ``W`` cycles after
-that step, in the last cycle of a round with phase 4 and in the first cycle
-of the next round otherwise, fails the misphase check at a later marker
-after each lock and locks again. Once its marker
-passes in the last cycle of a round with phase 4, its event comes in the
-step cycle and moves the timer, and the lane stays locked from then on.
-Such a lane can lose lock a few times first, and ``dsk_valid`` falls each
-time.
+that step has its realigned marker word in the last cycle (the step cycle) of
+a round with phase 4, and in the first cycle of the next round for the other
+phases. At such a marker the step falls between the two cycles of the event,
+and neither phase fits, so the lane locks with the earlier cycle's phase.
+
+In the design with the step-grace change (section Step grace), the lane keeps
+its lock there. In release 1.0 it fails the misphase check at a later marker
+after each lock and locks again, up to four times, until its marker of phase
+4 passes; each of these losses of lock is counted and judged by the trigger.
+
+Step grace
+----------
+
+This section describes the design with the step-grace change, the second
+change after the frozen RTL. At a predicted marker of a locked lane, let
+``p_e`` and ``p_l`` be the phases of the rounds that an event in the earlier
+and in the later of its two cycles would join. The lane is in **step grace**
+at that marker when all three of these hold:
+
+* its realigned marker word ends in the later cycle (the marker starts at or
+  after bit R of its lane word, R = 0 counting as 25);
+* a step of the phase falls between the two cycles (``p_e`` differs from
+  ``p_l``, which a moved step never gives);
+* the marker starts at bit ``5 p_e`` of its realigned word.
+
+A lane in step grace keeps its lock and gives no marker event for that
+marker. The marker is otherwise treated as any other predicted marker: a
+valid one counts as ``ev_marker`` and is decoded, one that is not valid
+counts as ``ev_miss`` and towards the three misses, and the marker flag goes
+into the data path. A marker that fails the misphase check outside step
+grace ends the lock as before.
+
+Only a lane at the place that fits no realign offset meets step grace, and it
+meets it at the markers of phases 0 to 3. Its marker of phase 4 ends its
+realigned word in the step cycle of the round of phase 4, both of its cycles
+lie in that round, and the misphase check passes. Its event is then the
+latest of the closing round, 0 cycles before the step, so the timer moves,
+and the moved step, which keeps the phase, brings the lane into phase half a
+spacing after the step. Such a lane therefore locks once and stays locked.
+After the round in which it locks it gives no event for at most four rounds,
+and each of those rounds is not good. A lane that confirms in the step cycle
+of the round of phase 4 fits there and then meets step grace at its next four
+markers. The trigger does not judge a lane without an event, so a lone lane
+at the place, or a group of lanes at the place, never fires it. When other
+lanes of the group lie before the step, their events move the timer at the
+first close and the lane is in phase from then on. A lane in grace is not
+seen by such a move, so its own event of phase 4 can move the timer once
+more; no lane loses lock, and one more round is dropped.
+
+Step grace does not cure one form. When the rest of a group lies just after
+the step and its earliest lane is at the place, that lane's event of phase 4
+comes in the last cycle of the round, a round after the other lanes' events
+of that round. That round holds lanes out of capacity, so the skew cause of
+the trigger can fire, and the moved step leaves the other lanes on the wrong
+side of the old step, so each of them loses lock once and locks again in
+phase. Release 1.0 shows the same in this form, after the lane's own losses
+of lock. A group reaches this form only after the lane that started the
+timer has left it near a step.
 
 FIFO write
 ----------
