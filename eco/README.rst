@@ -55,3 +55,86 @@ What stays frozen
 ``rtl/`` itself is never written. The bench, the reference model and the
 layout of the frozen design read ``rtl/`` as before, and the frozen lane
 partition in ``build/dsk_lane/`` is still synthesized from it.
+
+Step grace change
+=================
+
+The second patch, ``eco/rtl2.patch``, is applied after the parity change to
+a copy of ``build/eco/rtl/``. It changes the lane partition alone and keeps
+every port of ``dsk_lane``, ``dsk_skew`` and ``bowfell_dsk``. The behaviour
+is described in the Bowfell-DSK specification, section Step grace.
+
+A locked lane is in step grace at a predicted marker when the realigned
+marker word ends in the later of its two cycles, a step of the lane's copy
+of the round phase falls between the two cycles, and the marker starts at bit
+``5p`` of its realigned word for the phase ``p`` of the earlier cycle. Such
+a lane keeps its lock and gives no marker event for that marker. The marker
+still counts as a valid marker or a miss, still reaches the lane number and
+still sets the marker flag in the FIFO entry.
+
+What the patch changes
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change
+   * - ``rtl/dsk_realign.sv``
+     - forms ``grace`` from the two phases of the judged marker and takes the
+       earlier phase's offset for the misphase check when it holds, and forms
+       ``drop_event`` one cycle ahead from the phase arriving on
+       ``am_round_phase``, beside the marker flag it qualifies
+   * - ``rtl/dsk_fifo_wr.sv``
+     - holds ``am_seen`` low for a marker flag with ``drop_event`` set, and
+       still takes its entry and word phase
+   * - ``rtl/dsk_lane.sv``
+     - connects the round phase input and the two new signals, and asserts
+       that no lane gives a marker event in a cycle in which it is in grace
+
+``dsk_realign`` gains the input ``next_phase`` and the outputs
+``drop_event`` and ``grace``, and ``dsk_fifo_wr`` gains the input
+``drop_event``. The patch adds no register. The event register loads in the
+cycle before the marker is judged, so ``drop_event`` is formed from the
+``am_round_phase`` input. That puts the input, with its 500 ps budget, in
+front of the ``am_seen`` register through four gates of the synthesized
+netlist.
+
+Build targets
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make eco2-rtl``
+     - ``build/eco2/rtl/``, a copy of ``build/eco/rtl/`` with
+       ``eco/rtl2.patch`` applied, and ``build/eco2/rtl.applied`` with the
+       checksums of its files
+   * - ``make synth-dsk_lane_eco2``
+     - ``build/dsk_lane_eco2/synth.v``, the lane partition with both changes
+       synthesized with the script and constraints of ``build/dsk_lane/``,
+       with its cell count beside those of the frozen and the parity-changed
+       partitions
+   * - ``make equiv-synth-dsk_lane_eco2``
+     - the equivalence of ``build/dsk_lane_eco2/synth.v`` and the RTL of
+       ``build/eco2/rtl/``, which passes only on an equivalent verdict
+   * - ``make equiv-synth-dsk_lane_eco2-bad``
+     - the same check on a copy of the netlist with one XNOR of the phase
+       compare on ``am_round_phase`` made an XOR, which passes only when the
+       check finds a difference
+   * - ``make equiv-synth-dsk_lane_eco2-parity-only``
+     - the same check on the netlist of the parity change alone, which
+       passes only when the check finds a difference
+
+``eco2-rtl`` first brings ``build/eco/rtl/`` up to date and then applies
+the second patch with no fuzz, in the same way as ``eco-rtl``. Neither
+``rtl/`` nor ``build/eco/rtl/`` is written.
+
+Both bad inputs end undecided rather than different. The check, with its
+registers free, found no relation between the registers in 515 s for the
+inverted compare and in 413 s for the netlist of the parity change, and a
+trial on the latter with the reset named ran out of its 900 s budget. The two
+targets therefore fail as they stand, and the check is not yet seen to find
+a difference in the step grace logic.
