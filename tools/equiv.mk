@@ -54,3 +54,88 @@ equiv-final-dsk_lane_eco: build/dsk_lane_eco/final.eqcheck.pass
 equiv-final-bad: build/dsk_lane_eco/final_bad.eqcheck/verdict.txt
 	@grep -qx different $< || { echo "equiv-final-bad: the check found no difference, its verdict is $$(cat $<)"; exit 1; }
 	@echo "equiv-final-bad: the check found that the base lacks the parity change, as it must"
+
+# Synthesized netlist against the reference and hints of a synthesis run
+# $(1) job, $(2) synthesized netlist, $(3) folder of the synthesis run of the RTL, $(4) top module.
+# The run records the verdict, and only an equivalent one passes: a difference, no answer or a job that did not run fails.
+define synth_netlist_equiv
+$(1).eqcheck.hash: $(2) $(3)/synth.v FORCE
+	$$(call stamp,$$(EQUIV_VERSION),tools/eqcheck.yaml.in $(2) $(3)/synth_ref.v $$(sort $$(wildcard $(3)/synth_hints/*)))
+
+$(1).eqcheck/verdict.txt: $(1).eqcheck.hash
+	@job=$(1).eqcheck; rm -rf $$$$job; mkdir -p $$$$job/in; \
+	  cp $(2) $$$$job/in/synth.v; \
+	  cp $(3)/synth_ref.v $(3)/synth_ref.v.boxes $$$$job/in/; \
+	  cp -r $(3)/synth_hints $$$$job/in/hints; \
+	  if grep -qE '^(x|undriven|full_case|parallel_case) ' $(3)/synth_ref.found; then x=dont_care; else x=free; fi; \
+	  echo "eqcheck: $(2) against the RTL of $(3), top $(4), golden_x $$$$x"; \
+	  sed -e "s|@TOP@|$(4)|g" -e "s|@GOLDEN_X@|$$$$x|" -e "s|@CLOCKS@|$$(or $$(EQUIV_CLOCKS_$(4)),$$(EQUIV_CLOCKS))|" \
+	    -e 's|@CONTROL_RULE@|$$(or $$(EQUIV_CONTROL_RULE_$(4)),$$(EQUIV_CONTROL_RULE))|' \
+	    -e 's|@THREADS@|$$(EQUIV_THREADS)|' -e 's|@WALL@|$$(EQUIV_WALL_S)|' \
+	    -e "s|@LIBERTY@|$$$$(sed "s/.*/'&'/" $(3)/synth_liberty.txt | paste -sd, -)|" \
+	    tools/eqcheck.yaml.in > $$$$job/job.yaml
+	@echo "eqcheck: $(1) started on $$(EQUIV_THREADS) threads, log in $(1).eqcheck/eqcheck.log"
+	@start=$$$$(date +%s); cd "$$$$(realpath $(1).eqcheck)" && $$(EQUIV) --config job.yaml > run.txt 2>&1; status=$$$$?; \
+	  case $$$$status in 0) verdict=equivalent;; 1) verdict=different;; 2) verdict=undecided;; *) verdict="not run, exit $$$$status";; esac; \
+	  grep -h 'Verdict' run.txt | tail -1; echo "eqcheck: $(1) exit $$$$status, $$$$verdict in $$$$(($$$$(date +%s) - start)) s"; \
+	  echo "$$$$verdict" > verdict.txt.new && mv verdict.txt.new verdict.txt
+
+$(1).eqcheck.pass: $(1).eqcheck/verdict.txt
+	@rm -f $$@
+	@grep -qx equivalent $$< || { echo "eqcheck: $(1) is $$$$(cat $$<), not equivalent"; exit 1; }
+	@grep -h 'Verdict' $(1).eqcheck/run.txt | tail -1 > $$@
+endef
+
+# The routed lane partition with the step-grace change against the twice-patched RTL, and a bad input
+$(eval $(call final_equiv,build/dsk_lane_eco2/final,build/dsk_lane_eco2/6_final.v,build/dsk_lane_eco2,dsk_lane))
+$(eval $(call final_equiv,build/dsk_lane_eco2/final_bad,build/dsk_lane_eco2/6_final_bad.v,build/dsk_lane_eco2,dsk_lane))
+
+.PHONY: equiv-final-dsk_lane_eco2 equiv-final-bad-eco2
+
+# Bad input: the routed netlist with the input gate of lane 0's am_seen register inverted
+# The check of the 1.0 netlist against this RTL stays undecided, as the difference needs a lane locked at the place that fits no realign offset.
+build/dsk_lane_eco2/6_final_bad.v: build/dsk_lane_eco2/6_final.v
+	@d=$$(sed -n '/u_fifo_wr.am_seen$$_DFF_P_/,/;/p' $< | grep -m1 -o '\.D([^)]*)' | sed 's/^.D(//; s/)$$//'); \
+	  gate=$$(grep -B4 "\.Y($$d));" $< | grep -o '^ *OA21x2_ASAP7_75t_SL [^ ]*' | awk '{print $$2}'); \
+	  test "$$(sed -n '/g_lane\[0\].u_fifo_wr.am_seen/p' $< | wc -l)" -ge 1 && test -n "$$gate" \
+	    || { echo "equiv-final-bad-eco2: no OA21 gate found in front of lane 0's am_seen register"; exit 1; }; \
+	  sed "s/^ OA21x2_ASAP7_75t_SL $$gate (/ OAI21x1_ASAP7_75t_SL $$gate (/" $< > $@.new; \
+	  if cmp -s $< $@.new; then echo "equiv-final-bad-eco2: the gate was not changed"; rm -f $@.new; exit 1; fi; \
+	  mv $@.new $@; echo "equiv-final-bad-eco2: $$gate in front of lane 0's am_seen register made an OAI21 in $@"
+
+equiv-final-dsk_lane_eco2: build/dsk_lane_eco2/final.eqcheck.pass
+	@echo "equiv-final: routed dsk_lane with the step-grace change equivalent to the twice-patched RTL"
+
+equiv-final-bad-eco2: build/dsk_lane_eco2/final_bad.eqcheck/verdict.txt
+	@grep -qx different $< || { echo "equiv-final-bad-eco2: the check found no difference, its verdict is $$(cat $<)"; exit 1; }
+	@echo "equiv-final-bad-eco2: the check found the inverted gate in front of am_seen, as it must"
+
+# Synthesized lane partition with step grace against the twice-patched RTL, and two bad inputs
+# Both bad inputs end undecided: the check finds no relation between the registers within its budget.
+.PHONY: equiv-synth-dsk_lane_eco2 equiv-synth-dsk_lane_eco2-bad equiv-synth-dsk_lane_eco2-parity-only
+
+$(eval $(call synth_netlist_equiv,build/dsk_lane_eco2/synth,build/dsk_lane_eco2/synth.v,build/dsk_lane_eco2,dsk_lane))
+
+equiv-synth-dsk_lane_eco2: build/dsk_lane_eco2/synth.eqcheck.pass
+	@echo "equiv-synth: dsk_lane with step grace equivalent to the patched RTL"
+
+# Bad input with one phase compare of the dropped event inverted
+# Only the new logic reads am_round_phase through a gate, so the first such XNOR belongs to it.
+build/dsk_lane_eco2/synth_phase_flipped.v: build/dsk_lane_eco2/synth.v
+	@perl -0pe 's/XNOR2x(\d+)_ASAP7_75t_(\w+)( \S+ \(\n\s*\.Y\(\S+\),\n\s*\.A\(\S+\),\n\s*\.B\(am_round_phase\[)/XOR2x$$1_ASAP7_75t_$$2$$3/' $< > $@.new
+	@if cmp -s $< $@.new; then rm -f $@.new; echo "equiv-synth-dsk_lane_eco2-bad: no XNOR on am_round_phase to change"; exit 1; fi
+	@{ diff $< $@.new || true; } | sed -n 's/^> */equiv-synth-dsk_lane_eco2-bad: changed to /p'
+	@mv $@.new $@
+
+$(eval $(call synth_netlist_equiv,build/dsk_lane_eco2/synth_phase_flipped,build/dsk_lane_eco2/synth_phase_flipped.v,build/dsk_lane_eco2,dsk_lane))
+$(eval $(call synth_netlist_equiv,build/dsk_lane_eco2/synth_parity_only,build/dsk_lane_eco/synth.v,build/dsk_lane_eco2,dsk_lane))
+
+# The check must fail the netlist with the inverted compare, with a difference found
+equiv-synth-dsk_lane_eco2-bad: build/dsk_lane_eco2/synth_phase_flipped.eqcheck/verdict.txt
+	@grep -qx different $< || { echo "equiv-synth-dsk_lane_eco2-bad: the check found no difference, its verdict is $$(cat $<)"; exit 1; }
+	@echo "equiv-synth-dsk_lane_eco2-bad: the check found the inverted phase compare, as it must"
+
+# The check must fail the netlist of the parity change alone, with a difference found
+equiv-synth-dsk_lane_eco2-parity-only: build/dsk_lane_eco2/synth_parity_only.eqcheck/verdict.txt
+	@grep -qx different $< || { echo "equiv-synth-dsk_lane_eco2-parity-only: the check found no difference, its verdict is $$(cat $<)"; exit 1; }
+	@echo "equiv-synth-dsk_lane_eco2-parity-only: the check found that the netlist of the parity change lacks step grace, as it must"
