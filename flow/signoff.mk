@@ -1,9 +1,9 @@
-# Whole sign-off of every level, before and after the FIFO parity change
+# Whole sign-off of every level, before and after the FIFO parity change and the step grace change
 
 SIGNOFF_JOBS ?= 4
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_LOGS := build/signoff_logs
-SIGNOFF_CONFIGS := dsk_lane dsk_skew bowfell_dsk dsk_lane_eco bowfell_dsk_eco
+SIGNOFF_CONFIGS := dsk_lane dsk_skew bowfell_dsk dsk_lane_eco bowfell_dsk_eco dsk_lane_eco2 bowfell_dsk_eco2
 SIGNOFF_PROGRESS := '^(PASS|FAIL|ERROR|N/A|OPEN|SIGNOFF) '
 
 # Layout products that each configuration reads
@@ -16,20 +16,28 @@ SIGNOFF_READS_dsk_lane_eco = $(call LEVEL_PRODUCTS,$(ECO_LANE),dsk_lane) build/d
   build/eco/designs/dsk_lane_eco.json eco-rtl eco-tb
 SIGNOFF_READS_bowfell_dsk_eco = $(SIGNOFF_READS_dsk_lane_eco) $(SIGNOFF_READS_dsk_skew) build/bowfell_dsk/6_final.odb \
   $(ECO_TOP)/6_final.gds $(ECO_TOP_LIBS) $(addprefix $(ECO_TOP)/,$(ECO_TOP_KEPT))
+SIGNOFF_READS_dsk_lane_eco2 = $(call LEVEL_PRODUCTS,$(ECO2_LANE),dsk_lane) $(ECO_LANE)/6_final.def \
+  build/eco2/designs/dsk_lane_eco2.json eco2-rtl eco2-tb
+SIGNOFF_READS_bowfell_dsk_eco2 = $(SIGNOFF_READS_dsk_lane_eco2) $(SIGNOFF_READS_dsk_skew) $(ECO_TOP)/6_final.v \
+  $(ECO2_TOP)/6_final.gds $(ECO2_TOP_LIBS) $(addprefix $(ECO2_TOP)/,$(ECO2_TOP_KEPT))
 
 # Runs whose reports a run reads, or which it must follow
 # The top's level check reads its partitions' reports, which a partition's run empties when it starts.
 SIGNOFF_AFTER_bowfell_dsk := dsk_lane dsk_skew
 SIGNOFF_AFTER_dsk_lane_eco := dsk_lane
 SIGNOFF_AFTER_bowfell_dsk_eco := dsk_lane_eco dsk_skew bowfell_dsk
+SIGNOFF_AFTER_dsk_lane_eco2 := dsk_lane_eco
+SIGNOFF_AFTER_bowfell_dsk_eco2 := dsk_lane_eco2 dsk_skew bowfell_dsk_eco
 
 # Own checks, each with its bad input, and those repeated on the layouts with the change
 # The targets' bench step reads the top's sign-off report, so they follow the runs.
 SIGNOFF_OWN := flat-timing flat-timing-bad targets-check targets-check-bad scan-shift-sim scan-shift-sim-bad \
   reset-xsim reset-xsim-bad reset-xsim-netlist
 SIGNOFF_OWN_ECO := flat-timing targets-check scan-shift-sim reset-xsim-netlist
+SIGNOFF_OWN_ECO2 := $(SIGNOFF_OWN_ECO)
 
-.PHONY: signoff signoff-products signoff-runs signoff-own signoff-own-eco signoff-summary signoff-release \
+.PHONY: signoff signoff-products signoff-runs signoff-own signoff-own-eco signoff-own-eco2 signoff-summary signoff-release \
+  signoff-release-eco2 \
   $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 
 # Build every product, then run the configurations in the order of their reads, then the own checks, and judge them all
@@ -45,6 +53,7 @@ signoff:
 	  $(MAKE) --no-print-directory -j$$jobs -k signoff-runs
 	-@$(MAKE) --no-print-directory signoff-own
 	-@$(MAKE) --no-print-directory signoff-own-eco
+	-@$(MAKE) --no-print-directory signoff-own-eco2
 	@$(MAKE) --no-print-directory signoff-summary
 
 signoff-products: $(sort $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_READS_$(config))))
@@ -79,19 +88,35 @@ $(SIGNOFF_RELEASE_LOGS)/$(1).log: signoff/$(1).toml $(foreach run,$(SIGNOFF_AFTE
 endef
 $(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_release_run,$(config))))
 
+# Configurations of the release pass
+# A narrowed pass leaves the other configurations' release logs as they are, and runs none of them first.
+SIGNOFF_RELEASE_CONFIGS ?= $(SIGNOFF_CONFIGS)
+SIGNOFF_RELEASE_SKIPPED = $(foreach config,$(filter-out $(SIGNOFF_RELEASE_CONFIGS),$(SIGNOFF_CONFIGS)),-o $(SIGNOFF_RELEASE_LOGS)/$(config).log)
+SIGNOFF_RELEASE_CLEAN = $(if $(SIGNOFF_RELEASE_SKIPPED),$(foreach config,$(SIGNOFF_RELEASE_CONFIGS),$(SIGNOFF_RELEASE_LOGS)/$(config).log) \
+  $(SIGNOFF_RELEASE_LOGS)/summary.txt,$(SIGNOFF_RELEASE_LOGS)/*.log $(SIGNOFF_RELEASE_LOGS)/*.txt)
+
 # A verdict for each configuration; one with no verdict line counts as failed
 signoff-release:
 	@test -s $(SIGNOFF_LOGS)/summary.txt || { echo "signoff-release: no whole sign-off in $(SIGNOFF_LOGS) to follow"; exit 1; }
-	@rm -f $(SIGNOFF_RELEASE_LOGS)/*.log $(SIGNOFF_RELEASE_LOGS)/*.txt
-	-@$(MAKE) --no-print-directory -j$(SIGNOFF_PARALLEL) -k $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_RELEASE_LOGS)/$(config).log)
+	@test -n "$(strip $(SIGNOFF_RELEASE_CONFIGS))" || { echo "signoff-release: SIGNOFF_RELEASE_CONFIGS names no configuration"; exit 1; }
+	@for config in $(SIGNOFF_RELEASE_CONFIGS); do \
+	  case " $(SIGNOFF_CONFIGS) " in *" $$config "*) ;; *) echo "signoff-release: $$config is not a configuration"; exit 1;; esac; \
+	done
+	@rm -f $(SIGNOFF_RELEASE_CLEAN)
+	-@$(MAKE) --no-print-directory -j$(SIGNOFF_PARALLEL) -k $(SIGNOFF_RELEASE_SKIPPED) \
+	  $(foreach config,$(SIGNOFF_RELEASE_CONFIGS),$(SIGNOFF_RELEASE_LOGS)/$(config).log)
 	@{ echo "Release bars"; \
-	  for config in $(SIGNOFF_CONFIGS); do \
+	  for config in $(SIGNOFF_RELEASE_CONFIGS); do \
 	    verdict=$$(grep -hs '^SIGNOFF ' $(SIGNOFF_RELEASE_LOGS)/$$config.log | tail -n 1); \
 	    printf '  %-22s %s\n' $$config "$${verdict:-no verdict in $(SIGNOFF_RELEASE_LOGS)/$$config.log}"; \
 	  done; } | tee $(SIGNOFF_RELEASE_LOGS)/summary.txt
 	@passed=$$(grep -cE '^  \S+ +SIGNOFF PASS' $(SIGNOFF_RELEASE_LOGS)/summary.txt); \
-	  echo "signoff-release: $$passed of $(words $(SIGNOFF_CONFIGS)) configurations passed the release bars" | tee -a $(SIGNOFF_RELEASE_LOGS)/summary.txt; \
-	  test $$passed -eq $(words $(SIGNOFF_CONFIGS))
+	  echo "signoff-release: $$passed of $(words $(SIGNOFF_RELEASE_CONFIGS)) configurations passed the release bars" | tee -a $(SIGNOFF_RELEASE_LOGS)/summary.txt; \
+	  test $$passed -eq $(words $(SIGNOFF_RELEASE_CONFIGS))
+
+# The release bars on the configurations of the step grace change alone, after a whole sign-off
+signoff-release-eco2:
+	@$(MAKE) --no-print-directory signoff-release SIGNOFF_RELEASE_CONFIGS="dsk_lane_eco2 bowfell_dsk_eco2"
 
 # One configuration alone, on the other runs' reports as they stand
 $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
@@ -117,6 +142,9 @@ signoff-own:
 signoff-own-eco: $(ECO_LEVELS)/links.txt
 	$(call own_checks,SIGNOFF_OWN_ECO,own_eco.txt,$(ECO_CHECK_VARIABLES))
 
+signoff-own-eco2: $(ECO2_LEVELS)/links.txt
+	$(call own_checks,SIGNOFF_OWN_ECO2,own_eco2.txt,$(ECO2_CHECK_VARIABLES))
+
 # Verdict of every configuration and result of every own check
 # A configuration with no verdict line, or a check with no result, counts as failed.
 signoff-summary:
@@ -133,9 +161,13 @@ signoff-summary:
 	    result=$$(awk -v step=$$step '$$1 == step { print $$2 }' $(SIGNOFF_LOGS)/own_eco.txt 2>/dev/null | tail -n 1); \
 	    printf '  %-22s %s\n' $$step "$${result:-not run} (with the change)"; \
 	  done; \
+	  for step in $(SIGNOFF_OWN_ECO2); do \
+	    result=$$(awk -v step=$$step '$$1 == step { print $$2 }' $(SIGNOFF_LOGS)/own_eco2.txt 2>/dev/null | tail -n 1); \
+	    printf '  %-22s %s\n' $$step "$${result:-not run} (with step grace)"; \
+	  done; \
 	} | tee $(SIGNOFF_LOGS)/summary.txt
 	@passed=$$(grep -cE '^  \S+ +(SIGNOFF PASS |passed )' $(SIGNOFF_LOGS)/summary.txt); \
-	  total=$$(($(words $(SIGNOFF_CONFIGS)) + $(words $(SIGNOFF_OWN)) + $(words $(SIGNOFF_OWN_ECO)))); \
+	  total=$$(($(words $(SIGNOFF_CONFIGS)) + $(words $(SIGNOFF_OWN)) + $(words $(SIGNOFF_OWN_ECO)) + $(words $(SIGNOFF_OWN_ECO2)))); \
 	  echo "signoff: $$passed of $$total configurations and own checks passed" | tee -a $(SIGNOFF_LOGS)/summary.txt; \
 	  test $$passed -eq $$total
 
@@ -156,5 +188,12 @@ ECO_LANE_DESIGN := def name: split("/") | last; \
 build/eco/designs/dsk_lane_eco.json: designs/dsk_lane.json design.json $(ECO_DESIGN) flow/signoff.mk
 	@mkdir -p $(@D)
 	@jq --slurpfile base design.json --slurpfile changed $(ECO_DESIGN) '$(ECO_LANE_DESIGN)' $< > $@.new
+	@mv -f $@.new $@
+	@echo "signoff: $@ written, $$(jq '.files | length' $@) design files and $$(jq '.bench.plusargs | length' $@) runs"
+
+# Bench description of the lane partition with step grace, by the same rule
+build/eco2/designs/dsk_lane_eco2.json: designs/dsk_lane.json design.json eco/design_eco2.json flow/signoff.mk
+	@mkdir -p $(@D)
+	@jq --slurpfile base design.json --slurpfile changed eco/design_eco2.json '$(ECO_LANE_DESIGN)' $< > $@.new
 	@mv -f $@.new $@
 	@echo "signoff: $@ written, $$(jq '.files | length' $@) design files and $$(jq '.bench.plusargs | length' $@) runs"
