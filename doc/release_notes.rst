@@ -70,6 +70,20 @@ Changes since the first full pass
   and ``make signoff-release`` runs every configuration again with the
   release bars.
 
+Known erratum
+-------------
+
+A lane at the place that fits no realign offset (specification, section
+Realignment and the round phase) loses lock on the misphase check after each
+lock, up to four times, until its marker of phase 4 moves the timer. Each
+loss is counted in ``LOCK_LOSSES`` and judged by the trigger as a lost lock.
+The bench of the step-grace change shows it on this release's RTL (run r14,
+``make no-fit-place-1v0``): 12 losses of lock, all on the misphase check,
+and 3 trigger firings over two cases, with the lanes settled 5 rounds after
+their first lock. Release 1.1 removes it with step grace, except in the form
+where the rest of the group lies just after the step (see the release notes
+of 1.1).
+
 Open items
 ----------
 

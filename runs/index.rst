@@ -372,3 +372,14 @@ judged only once a tree exists. Area is the standard-cell area in um2.
      - 0
      - 20,978
      - :doc:`r13_release`
+   * - r14
+     - 66bb27e
+     - ``bowfell_dsk`` (bench)
+     - ``no_fit_place`` on the RTL of 1.0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`r14_no_fit_before`
