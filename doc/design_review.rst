@@ -391,7 +391,10 @@ was run on the RTL, the bench or the message model.
        The rules of release 1.0 in the same script give up to four further
        locks, as the text says.
      - Review script at W = 1,200, 1,201, 1,203 and 3,000, 2,250 places each.
-       ``test=step_sweep`` to be confirmed.
+       ``test=step_sweep`` of the step-grace bench holds lanes from two
+       cycles before to two after the place in both forms, and
+       ``test=no_fit_place`` fails on 1.0 and passes with step grace (run
+       r14).
    * - DR-31
      - Five lanes at the place at once, one in each offset class, from
        SerDes lanes of different partitions, at the steps from phase 0, 1
@@ -399,8 +402,9 @@ was run on the RTL, the bench or the message model.
      - no change
      - All five meet grace together, their events of phase 4 move the timer
        once, and every later round with all five is complete and in phase.
-     - Review script. A bench run with several lanes at the place does not
-       exist yet.
+     - Review script, and ``test=no_fit_place``, which puts lanes of four
+       partitions at the place at once with bit offsets 1 to 5 (no loss, 7
+       markers in grace, run r14).
    * - DR-32
      - Moved steps against step grace. A lane in grace while another lane
        moves the timer, and a locked lane with a moved step between the two
@@ -437,8 +441,9 @@ was run on the RTL, the bench or the message model.
        The two lanes settle. By reading only, the step grace adds no stage
        to the data path, so the latency of 12 cycles and the word in every
        cycle are untouched.
-     - Review script. The message model's ``messages_no_fit_1v0`` and main
-       runs to be confirmed.
+     - Review script. The message model's ``messages_no_fit_1v0`` fails on
+       the rules of 1.0 and its main runs pass with step grace (``make
+       model-all``, 48 passed).
 
 The cases were worked by hand and then by a short script written from the
 text of the specification alone, without the RTL, the bench or the message
@@ -454,3 +459,44 @@ slips, lane spans and the random runs. With step grace turned off it gives
 the relocks of release 1.0, which checks the script against the text. It
 chooses the lock cycle as the origin of a restart, the next marker as the
 first searched marker after a loss of lock, and phase 0 after a block reset.
+
+Findings of the step-grace bench
+--------------------------------
+
+The widened ``step_sweep`` of the step-grace bench found one more case, on the
+RTL of release 1.0 and of the first step-grace patch alike.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-35
+     - A lane fails the misphase check two cycles before a step. Its event
+       has already left and reaches the skew partition before the step, but
+       its loss of lock arrives three cycles after the event, after the
+       step. The closing round counts the event of a lane that has lost
+       lock, takes it as the latest, 2 cycles before the step, and moves the
+       timer. The group's other lanes then sit on the wrong side of the
+       moved step and each loses lock once; ``dsk_valid`` comes up about
+       9,600 cycles late.
+     - serious
+     - The lane tests each marker against the phase of the round that its
+       event joins when it sends the event, and a marker that fails gives no
+       event (second RTL patch, ``dsk_realign``).
+     - ``test=step_sweep``, the group from two cycles before to two after the
+       place at a step out of phase 1: 21,415 failed checks on both RTLs
+       before the fix, none after.
+   * - DR-36
+     - The same delay holds for a lane that loses lock at its third missed
+       marker: that marker's event leaves, and a step in the three cycles
+       before the loss arrives keeps it in the closing round.
+     - minor
+     - None yet. The lane cannot know a marker is missing before it sends
+       the event; a fix would sample the lock in the skew partition three
+       cycles after the close. The specification states the limit.
+     - Found by reading the RTL while tracing DR-35. No run covers it.

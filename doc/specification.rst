@@ -301,8 +301,15 @@ A lane that locked while the phase disagreed with the rest of the round
 would stay 5 bits off for good. So at every predicted marker a locked lane
 checks that the marker starts at bit ``5p`` of its realigned word, ``p``
 being the phase of the round that the marker's event joins, which R tells.
-If it does not, and the lane is not in step grace (section Step grace), it loses lock at once (a loss of lock like any other,
-counted and judged by the trigger) and searches again.
+If it does not, and the lane is not in step grace (section Step grace), it
+loses lock at once (a loss of lock like any other, counted and judged by the
+trigger) and searches again. The marker that fails the check gives no event.
+A lane sends its event before it judges the marker, and its loss of lock
+reaches the skew partition three cycles later, so the lane tests the marker
+against the phase of the round that the event joins as it sends the event,
+and holds it back. In release 1.0 the event still goes out, and a round that
+closes in those cycles counts it, although the lane has lost lock; when it
+is the latest event and comes within the guard, it moves the timer.
 
 One place fits no realign offset. Five rounds hold ``5W + 1`` cycles, but a
 lane in phase keeps its events ``d`` cycles after the step that opens their
@@ -397,7 +404,10 @@ Skew, rounds and read addresses
 A **round** is the interval between two steps of the round phase. Every
 marker event belongs to the round in which it arrives; one that arrives in
 the cycle of the step belongs to the round that closes. A lane that loses
-lock drops its event from the open round. ``dsk_skew_stamp``
+lock drops its event from the open round. The loss reaches the skew partition
+three cycles after the lane sends the event of the marker that ends its lock,
+so a lane that loses lock at its third missed marker, with a step in those
+cycles, leaves that marker's event in the round that closes. ``dsk_skew_stamp``
 records, for each lane, whether it had an event in the round, the event's
 time (an 18-bit cycle count, which spans a whole spacing), entry, word phase
 and realign offset. At the step that ends a round, ``dsk_skew_calc``

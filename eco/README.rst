@@ -81,10 +81,12 @@ What the patch changes
    * - File
      - Change
    * - ``rtl/dsk_realign.sv``
-     - forms ``grace`` from the two phases of the judged marker and takes the
-       earlier phase's offset for the misphase check when it holds, and forms
-       ``drop_event`` one cycle ahead from the phase arriving on
-       ``am_round_phase``, beside the marker flag it qualifies
+     - tests the marker against R for each of the five phases ahead of the
+       phase, forms ``grace`` from the two phases of the judged marker and
+       takes the earlier phase's offset for the misphase check when it
+       holds, and forms ``drop_event`` for a marker that is not at bit 5p of
+       the round its event joins, from the phase arriving on
+       ``am_round_phase``
    * - ``rtl/dsk_fifo_wr.sv``
      - holds ``am_seen`` low for a marker flag with ``drop_event`` set, and
        still takes its entry and word phase
@@ -94,11 +96,17 @@ What the patch changes
 
 ``dsk_realign`` gains the input ``next_phase`` and the outputs
 ``drop_event`` and ``grace``, and ``dsk_fifo_wr`` gains the input
-``drop_event``. The patch adds no register. The event register loads in the
-cycle before the marker is judged, so ``drop_event`` is formed from the
-``am_round_phase`` input. That puts the input, with its 500 ps budget, in
-front of the ``am_seen`` register through four gates of the synthesized
-netlist.
+``drop_event``. The patch adds no register.
+
+The event register loads two cycles before the event reaches the skew
+partition, and before the lane judges the marker, so ``drop_event`` takes
+the phase of the event's round from the ``am_round_phase`` input. It holds
+back the event of every marker that is not at bit 5p of that round: a marker
+in step grace, and one that fails the misphase check. A lane that fails the
+check in the cycles before a step no longer leaves an event in the closing
+round after it has lost lock (design review DR-35). The input has a budget of
+500 ps, so the five tests against R are made from the offset alone and the
+phases only select one.
 
 Build targets
 -------------
@@ -121,9 +129,9 @@ Build targets
      - the equivalence of ``build/dsk_lane_eco2/synth.v`` and the RTL of
        ``build/eco2/rtl/``, which passes only on an equivalent verdict
    * - ``make equiv-synth-dsk_lane_eco2-bad``
-     - the same check on a copy of the netlist with one XNOR of the phase
-       compare on ``am_round_phase`` made an XOR, which passes only when the
-       check finds a difference
+     - the same check on a copy of the netlist with an inverter in front of
+       lane 0's ``am_seen`` register, which passes only when the check finds
+       a difference
    * - ``make equiv-synth-dsk_lane_eco2-parity-only``
      - the same check on the netlist of the parity change alone, which
        passes only when the check finds a difference
@@ -132,9 +140,8 @@ Build targets
 the second patch with no fuzz, in the same way as ``eco-rtl``. Neither
 ``rtl/`` nor ``build/eco/rtl/`` is written.
 
-Both bad inputs end undecided rather than different. The check, with its
-registers free, found no relation between the registers in 515 s for the
-inverted compare and in 413 s for the netlist of the parity change, and a
-trial on the latter with the reset named ran out of its 900 s budget. The two
-targets therefore fail as they stand, and the check is not yet seen to find
-a difference in the step grace logic.
+The check finds the inverter in 26 s. It leaves the netlist of the parity
+change alone undecided after 413 s, with no relation found between the
+registers, since the difference needs a lane locked at the place that fits
+no realign offset, so ``equiv-synth-dsk_lane_eco2-parity-only`` fails as it
+stands and is a listed miss.

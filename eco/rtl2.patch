@@ -127,7 +127,7 @@
  );
  
    localparam int COARSE_BITS = WORD_BITS + 3;
-@@ -42,11 +49,12 @@
+@@ -42,11 +49,13 @@
    // A locked lane knows from R in which cycle its marker's event leaves, and takes that cycle's phase.
    // A confirming lane takes the later cycle if its phase puts the marker there, and the earlier
    // cycle otherwise. Where a step falls between the two cycles and neither phase fits, it takes the
@@ -137,21 +137,35 @@
    logic [5:0] late_difference;
    logic [4:0] early_wrapped;
    logic [4:0] late_wrapped;
++  logic [7:0] phase_fits;
 +  logic       late_event;
    logic       take_late;
    logic [4:0] wrapped;
    logic [4:0] next_offset;
-@@ -56,7 +64,8 @@
+@@ -56,7 +65,21 @@
    assign late_difference = 6'(lock_offset) - 6'(5 * late_phase);
    assign early_wrapped = early_difference[5] ? 5'(early_difference + 6'(WORD_BITS)) : early_difference[4:0];
    assign late_wrapped = late_difference[5] ? 5'(late_difference + 6'(WORD_BITS)) : late_difference[4:0];
 -  assign take_late = locked ? (lock_offset >= start) : (!late_difference[5] && (late_difference != '0));
++
++  // test the marker against R for each phase ahead
++  // The phases arrive late from registers and the port, so they only select one of five tests made from
++  // the offset alone, for step grace and for the event.
++  for (genvar p = 0; p < 8; p++) begin : g_phase_fit
++    logic [5:0] fit_difference;
++    logic [4:0] fit_wrapped;
++
++    assign fit_difference = 6'(lock_offset) - 6'(5 * p);
++    assign fit_wrapped = fit_difference[5] ? 5'(fit_difference + 6'(WORD_BITS)) : fit_difference[4:0];
++    assign phase_fits[p] = (p < 5) && (fit_wrapped == offset);
++  end
++
 +  assign late_event = lock_offset >= start;
 +  assign take_late = locked ? (late_event && !grace) : (!late_difference[5] && (late_difference != '0));
    assign wrapped = take_late ? late_wrapped : early_wrapped;
  
    always_ff @(posedge clk) begin
-@@ -83,6 +92,16 @@
+@@ -83,6 +106,17 @@
    // check the predicted marker against R and the round phase
    assign phase_aligned = next_offset == offset;
  
@@ -159,11 +173,12 @@
 +  // A locked lane whose realigned marker word ends in the later cycle, with a step between the two
 +  // cycles and the marker at bit 5p of the earlier cycle's phase, sits at the one place that no R fits.
 +  // It takes the earlier phase for the check, so that it keeps its lock, and its event is dropped.
-+  assign grace = locked && late_event && (early_phase != late_phase) && (early_wrapped == offset);
++  assign grace = locked && late_event && (early_phase != late_phase) && phase_fits[early_phase];
 +
-+  // The event register loads in the cycle before the marker is judged, so the same test is made a
-+  // cycle ahead, with the later phase as the earlier one and the incoming phase as the later one.
-+  assign drop_event = locked && late_event && (late_phase != next_phase) && (late_wrapped == offset);
++  // drop the event of a marker off the phase of the round it joins
++  // The event leaves before the marker is judged and a loss of lock reaches the skew partition three
++  // cycles later, so the event register tests the marker against the phase arriving for its round.
++  assign drop_event = locked && !phase_fits[next_phase];
 +
    // place the marker flag in the realigned word that holds its first bit
    logic early;
