@@ -98,7 +98,8 @@ CI_SIGNOFF_CHECKS_bowfell_dsk ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 8
 CI_LOG := build/ci
 CI_STEPS := synth place-dsk_lane $(addprefix ci-signoff-,bowfell_dsk dsk_lane dsk_skew) reset-xsim reset-xsim-bad \
-  ci-checks ci-checks-bad ci-equiv ci-equiv-bad $(addprefix ci-early-,bowfell_dsk dsk_lane dsk_skew) ci-floorplan
+  ci-checks ci-checks-bad ci-equiv ci-equiv-bad $(addprefix ci-early-,bowfell_dsk dsk_lane dsk_skew) ci-floorplan \
+  no-fit-place-1v0 no-fit-place
 
 # Step that each step needs
 CI_NEEDS_place-dsk_lane := synth
@@ -110,7 +111,7 @@ $(foreach step,ci-checks ci-checks-bad ci-equiv ci-equiv-bad ci-early-dsk_lane c
 # Steps run side by side while their counts add up to CI_THREADS at most, and the earlier ones in CI_STEPS start first.
 # A step's run gets its count in every thread setting below, so that none of its tools takes more.
 CI_THREADS ?= 14
-CI_THREAD_SETTINGS := CI_CORES SYNTH_THREADS LAYOUT_THREADS EQUIV_THREADS SIM_THREADS
+CI_THREAD_SETTINGS := CI_CORES SYNTH_THREADS LAYOUT_THREADS EQUIV_THREADS SIM_THREADS ECO2_BENCH_THREADS
 
 # Keep the flow's eight threads for synthesis and placement, so that CI places with the settings of make place.
 # They go first, and the top's sign-off, the longest step, starts on its eight when placement ends.
@@ -126,6 +127,11 @@ $(foreach step,ci-checks ci-checks-bad ci-equiv ci-equiv-bad $(addprefix ci-earl
 CI_THREADS_reset-xsim := 4
 CI_THREADS_reset-xsim-bad := 4
 CI_THREADS_ci-floorplan := 1
+
+# The run no_fit_place of the step-grace bench, on the RTL of 1.0 where it must fail and of 1.1 where it must pass
+# Both builds write the patched copies in build/eco and build/eco2, so they follow one another.
+$(foreach step,no-fit-place-1v0 no-fit-place,$(eval CI_THREADS_$(step) := 4))
+$(foreach step,no-fit-place-1v0 no-fit-place,$(eval CI_QUEUE_$(step) := step_grace))
 
 # Steps that share build files, one at a time in list order
 # Every step from synthesis on remakes the netlist stamps among its prerequisites, each through one temporary file per level,

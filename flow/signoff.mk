@@ -27,7 +27,7 @@ SIGNOFF_AFTER_bowfell_dsk := dsk_lane dsk_skew
 SIGNOFF_AFTER_dsk_lane_eco := dsk_lane
 SIGNOFF_AFTER_bowfell_dsk_eco := dsk_lane_eco dsk_skew bowfell_dsk
 SIGNOFF_AFTER_dsk_lane_eco2 := dsk_lane_eco
-SIGNOFF_AFTER_bowfell_dsk_eco2 := dsk_lane_eco2 dsk_skew bowfell_dsk_eco
+SIGNOFF_AFTER_bowfell_dsk_eco2 := dsk_lane_eco2 dsk_skew
 
 # Own checks, each with its bad input, and those repeated on the layouts with the change
 # The targets' bench step reads the top's sign-off report, so they follow the runs.
