@@ -70,8 +70,8 @@ Changes since the first full pass
   and ``make signoff-release`` runs every configuration again with the
   release bars.
 
-Known erratum
--------------
+Known errata
+------------
 
 A lane at the place that fits no realign offset (specification, section
 Realignment and the round phase) loses lock on the misphase check after each
@@ -83,6 +83,14 @@ and 3 trigger firings over two cases, with the lanes settled 5 rounds after
 their first lock. Release 1.1 removes it with step grace, except in the form
 where the rest of the group lies just after the step (see the release notes
 of 1.1).
+
+A lane that fails the misphase check in the two cycles before a step has
+already sent that marker's event, and its loss of lock reaches the skew
+partition after the step. The closing round then counts the event of a lane
+that has lost lock, and when it is the latest, within the guard, it moves the
+timer, so the group's other lanes lose lock once (design review DR-35). The
+widened ``step_sweep`` of the 1.1 bench fails on this release's RTL with
+21,415 failed checks for this reason. Release 1.1 holds such an event back.
 
 Open items
 ----------
