@@ -76,9 +76,8 @@ ECO2_RTL_patched := $(ECO2_DIR)/rtl
 ECO2_RTL_base := $(ECO_DIR)/rtl
 
 # Build stamps
-# The patched build needs the step grace RTL from make eco2-rtl; the base build takes release 1.0's.
-$(ECO2_BENCH_DIR)/patched/bench.hash: $(ECO2_DIR)/tb.applied FORCE
-	@test -d $(ECO2_RTL_patched) || { echo "eco2-bench: MISS no $(ECO2_RTL_patched), run make eco2-rtl first"; exit 1; }
+# The patched build takes the step grace RTL, the base build release 1.0's.
+$(ECO2_BENCH_DIR)/patched/bench.hash: $(ECO2_DIR)/tb.applied $(ECO2_DIR)/rtl.applied FORCE
 	$(call stamp,$(ECO2_VERILATOR_OPTIONS) $(ECO2_BENCH_OPT),$(ECO2_DESIGN) $(call eco2_files,$(ECO2_RTL_patched)) $(wildcard $(ECO2_DIR)/tb/*.svh))
 
 $(ECO2_BENCH_DIR)/base/bench.hash: $(ECO2_DIR)/tb.applied $(ECO_DIR)/rtl.applied FORCE
