@@ -49,6 +49,10 @@ $(ECO2_LANE)/synth.v: $(ECO2_LANE)/synth.hash
 	@rm -f $@.prev
 	@echo "synth: dsk_lane with step grace done"
 
+# Files that the synthesis run writes beside its netlist
+$(ECO2_LANE)/synth_liberty.txt $(ECO2_LANE)/synth_vt.txt: $(ECO2_LANE)/synth.v
+	@test -f $@ || { echo "synth: MISS $@ was not written beside $<"; exit 1; }
+
 # Show the cell counts beside those of the frozen and the parity-changed lane partitions
 synth-dsk_lane_eco2: $(ECO2_LANE)/synth.v
 	@echo "synth: cells of the frozen lane partition, the one with the parity change and the one with step grace"
