@@ -39,6 +39,41 @@ bowfell_dsk_eco,setup_slack_ns,0.083025
 bowfell_dsk_eco,synth_cells,9963
 bowfell_dsk_eco,timed_endpoints,18506
 bowfell_dsk_eco,wire_length_um,125062
+bowfell_dsk_eco2,bench_counters_cycles,467877
+bowfell_dsk_eco2,bench_counters_lane_errors_past_255,16
+bowfell_dsk_eco2,bench_counters_lock_losses_past_255,0
+bowfell_dsk_eco2,bench_counters_markers_past_255,8
+bowfell_dsk_eco2,bench_counters_misses_past_255,8
+bowfell_dsk_eco2,bench_cycles,5681
+bowfell_dsk_eco2,bench_latency_cycles,12
+bowfell_dsk_eco2,bench_no_fit_fires,0
+bowfell_dsk_eco2,bench_no_fit_grace_markers,7
+bowfell_dsk_eco2,bench_no_fit_losses,0
+bowfell_dsk_eco2,bench_no_fit_misphase,0
+bowfell_dsk_eco2,bench_no_fit_model_losses,0
+bowfell_dsk_eco2,bench_no_fit_rounds_to_settle,5
+bowfell_dsk_eco2,bench_no_fit_valid_falls,0
+bowfell_dsk_eco2,bench_output_gaps,0
+bowfell_dsk_eco2,bench_output_gbps,425
+bowfell_dsk_eco2,bench_parity_errors_clean,0
+bowfell_dsk_eco2,bench_parity_errors_counted,64
+bowfell_dsk_eco2,bench_parity_errors_injected,64
+bowfell_dsk_eco2,bench_parity_latency_cycles,12
+bowfell_dsk_eco2,bench_parity_output_gaps,0
+bowfell_dsk_eco2,bench_parity_output_gbps,425
+bowfell_dsk_eco2,cell_area_um2,2280.08
+bowfell_dsk_eco2,core_area_um2,67053.4
+bowfell_dsk_eco2,die_area_um2,68912.5
+bowfell_dsk_eco2,excepted_endpoints,316
+bowfell_dsk_eco2,exceptions,20
+bowfell_dsk_eco2,hold_slack_ns,0.008539
+bowfell_dsk_eco2,max_delays_ns,0.941
+bowfell_dsk_eco2,period_ns,0.941
+bowfell_dsk_eco2,power_mw,126.437
+bowfell_dsk_eco2,setup_slack_ns,0.045827
+bowfell_dsk_eco2,synth_cells,9963
+bowfell_dsk_eco2,timed_endpoints,18506
+bowfell_dsk_eco2,wire_length_um,125062
 dsk_lane,bench_cycles,5681
 dsk_lane,bench_latency_cycles,12
 dsk_lane,bench_output_gaps,0
@@ -77,6 +112,40 @@ dsk_lane_eco,setup_slack_ns,0.033554
 dsk_lane_eco,synth_cells,12423
 dsk_lane_eco,timed_endpoints,13458
 dsk_lane_eco,wire_length_um,97661.2
+dsk_lane_eco2,bench_counters_cycles,467877
+dsk_lane_eco2,bench_counters_lane_errors_past_255,16
+dsk_lane_eco2,bench_counters_lock_losses_past_255,0
+dsk_lane_eco2,bench_counters_markers_past_255,8
+dsk_lane_eco2,bench_counters_misses_past_255,8
+dsk_lane_eco2,bench_cycles,5681
+dsk_lane_eco2,bench_latency_cycles,12
+dsk_lane_eco2,bench_no_fit_fires,0
+dsk_lane_eco2,bench_no_fit_grace_markers,7
+dsk_lane_eco2,bench_no_fit_losses,0
+dsk_lane_eco2,bench_no_fit_misphase,0
+dsk_lane_eco2,bench_no_fit_model_losses,0
+dsk_lane_eco2,bench_no_fit_rounds_to_settle,5
+dsk_lane_eco2,bench_no_fit_valid_falls,0
+dsk_lane_eco2,bench_output_gaps,0
+dsk_lane_eco2,bench_output_gbps,425
+dsk_lane_eco2,bench_parity_errors_clean,0
+dsk_lane_eco2,bench_parity_errors_counted,64
+dsk_lane_eco2,bench_parity_errors_injected,64
+dsk_lane_eco2,bench_parity_latency_cycles,12
+dsk_lane_eco2,bench_parity_output_gaps,0
+dsk_lane_eco2,bench_parity_output_gbps,425
+dsk_lane_eco2,cell_area_um2,2394.46
+dsk_lane_eco2,core_area_um2,9400.48
+dsk_lane_eco2,die_area_um2,9629.8
+dsk_lane_eco2,excepted_endpoints,0
+dsk_lane_eco2,exceptions,4
+dsk_lane_eco2,hold_slack_ns,0.013569
+dsk_lane_eco2,period_ns,0.941
+dsk_lane_eco2,power_mw,25.7919
+dsk_lane_eco2,setup_slack_ns,0.03157
+dsk_lane_eco2,synth_cells,12802
+dsk_lane_eco2,timed_endpoints,13476
+dsk_lane_eco2,wire_length_um,103873
 dsk_skew,bench_cycles,5681
 dsk_skew,bench_latency_cycles,12
 dsk_skew,bench_output_gaps,0
