@@ -383,3 +383,25 @@ judged only once a tree exists. Area is the standard-cell area in um2.
      - 
      - 
      - :doc:`r14_no_fit_before`
+   * - r15
+     - fb747e2
+     - ``dsk_lane_eco2``
+     - one whole ``make signoff`` from a clean clone, SIGNOFF PASS
+     - +31.6
+     - 0
+     - +13.6 (FF)
+     - 0
+     - 0
+     - 16,915
+     - :doc:`r15_release11`
+   * - r15
+     - fb747e2
+     - ``bowfell_dsk_eco2``
+     - one whole ``make signoff`` from a clean clone, SIGNOFF PASS
+     - +45.8
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 20,978
+     - :doc:`r15_release11`
