@@ -97,9 +97,8 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench
 CI_SIGNOFF_CHECKS_bowfell_dsk ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 8
 CI_LOG := build/ci
-CI_STEPS := synth place-dsk_lane $(addprefix ci-signoff-,bowfell_dsk dsk_lane dsk_skew) reset-xsim reset-xsim-bad \
-  ci-checks ci-checks-bad ci-equiv ci-equiv-bad $(addprefix ci-early-,bowfell_dsk dsk_lane dsk_skew) ci-floorplan \
-  no-fit-place-1v0 no-fit-place
+CI_STEPS := synth place-dsk_lane ci-signoff-bowfell_dsk no-fit-place-1v0 no-fit-place $(addprefix ci-signoff-,dsk_lane dsk_skew) \
+  reset-xsim reset-xsim-bad ci-checks ci-checks-bad ci-equiv ci-equiv-bad $(addprefix ci-early-,bowfell_dsk dsk_lane dsk_skew) ci-floorplan
 
 # Step that each step needs
 CI_NEEDS_place-dsk_lane := synth
@@ -129,7 +128,8 @@ CI_THREADS_reset-xsim-bad := 4
 CI_THREADS_ci-floorplan := 1
 
 # The run no_fit_place of the step-grace bench, on the RTL of 1.0 where it must fail and of 1.1 where it must pass
-# Both builds write the patched copies in build/eco and build/eco2, so they follow one another.
+# Both builds write the patched copies in build/eco and build/eco2, so they follow one another. They start beside the
+# top's sign-off, since together they take about as long.
 $(foreach step,no-fit-place-1v0 no-fit-place,$(eval CI_THREADS_$(step) := 4))
 $(foreach step,no-fit-place-1v0 no-fit-place,$(eval CI_QUEUE_$(step) := step_grace))
 
