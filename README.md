@@ -93,8 +93,9 @@ Closed in release 1.1 (run r15 unless named):
   configurations, 24 of 24 with the own checks; the three hand-offs build
   (`make handoff-eco2` for 1.1, 39 files). Then `make signoff-release-eco2`:
   SIGNOFF PASS on both configurations of 1.1 with the release bars.
-* CI runs independent steps side by side: 1,069 s on a clean clone of
-  35d552d, against 1,830 s; it now runs `no_fit_place` on both RTLs.
+* CI runs independent steps side by side and now runs `no_fit_place` on
+  both RTLs: 17 passed in 1,039 s on a clean clone of the CI commit after
+  the documents of r15, against 1,830 s for 15 steps at release 1.0.
 
 Closed in release 1.0 and still standing: the standard's marker bytes and
 their checks, no periodic relock, the parity ECO (64 of 64 errors counted,
