@@ -33,8 +33,8 @@ and 1.0 layouts and recorded figures are byte for byte those of run r13
 parity ECO ([r11](runs/r11_closure.rst), [r12](runs/r12_eco.rst)) and r14
 the before of step grace ([r14](runs/r14_no_fit_before.rst)). Commits after
 fb747e2 change only documents, run records, the pending list, the layout
-picture of the 1.1 top and `runs/signoff.csv`, which gains the rows that r15
-recorded for the 1.1 configurations.
+picture of the 1.1 top, the order of the CI steps and `runs/signoff.csv`,
+which gains the rows that r15 recorded for the 1.1 configurations.
 
 | Target (specification) | Bound | Base | Release 1.0 (parity ECO) | Release 1.1 (step grace) | Run |
 |---|---|---|---|---|---|
