@@ -36,6 +36,7 @@ include tools/sim.mk
 -include flow/eco2.mk
 -include flow/eco2_top.mk
 -include flow/signoff.mk
+-include flow/classes.mk
 -include model/murphi/model.mk
 
 .PHONY: help synth synth-modules $(addprefix synth-,$(LEVELS)) $(addprefix synth-modules-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) early $(addprefix early-,$(LEVELS)) FORCE
@@ -236,16 +237,9 @@ readme-picture:
 	QT_QPA_PLATFORM=offscreen $(GDS_PYTHON) flow/gds_picture.py build/dsk_lane/6_final.gds doc/images/dsk_lane.png 600
 	QT_QPA_PLATFORM=offscreen $(GDS_PYTHON) flow/gds_picture.py build/dsk_skew/6_final.gds doc/images/dsk_skew.png 140
 
-# Cell classes and worst endpoints of the routed levels
-# Each script stops on a line or a cell it cannot place, which the bad inputs show.
-.PHONY: cell-classes cell-classes-bad endpoints endpoints-bad
-cell-classes:
-	@for level in $(LEVELS); do $(PYTHON) scripts/cell_classes.py --holds build/$$level/6_final.def || exit 1; done
-
-cell-classes-bad:
-	@if $(PYTHON) scripts/cell_classes.py tests/cases/cell_classes_unknown.def; then \
-	  echo "cell-classes-bad: the unknown cell was not found"; exit 1; else echo "cell-classes-bad: failed on the unknown cell, as it must"; fi
-
+# Worst endpoints of the routed levels
+# The script stops on a line it cannot place, which the bad input shows.
+.PHONY: endpoints endpoints-bad
 endpoints:
 	@for level in $(LEVELS); do echo "endpoints: $$level"; $(PYTHON) scripts/endpoint_classes.py build/$$level/reports/6_endpoints.rpt || exit 1; done
 
