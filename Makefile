@@ -36,6 +36,7 @@ include tools/sim.mk
 -include flow/eco2.mk
 -include flow/eco2_top.mk
 -include flow/signoff.mk
+-include flow/1v2.mk
 -include flow/classes.mk
 -include model/murphi/model.mk
 
@@ -99,7 +100,8 @@ CI_SIGNOFF_CHECKS_bowfell_dsk ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 8
 CI_LOG := build/ci
 CI_STEPS := synth place-dsk_lane ci-signoff-bowfell_dsk no-fit-place-1v0 no-fit-place $(addprefix ci-signoff-,dsk_lane dsk_skew) \
-  reset-xsim reset-xsim-bad ci-checks ci-checks-bad ci-equiv ci-equiv-bad $(addprefix ci-early-,bowfell_dsk dsk_lane dsk_skew) ci-floorplan
+  reset-xsim reset-xsim-bad ci-checks ci-checks-bad ci-equiv ci-equiv-bad $(addprefix ci-early-,bowfell_dsk dsk_lane dsk_skew) ci-floorplan \
+  budgets-check budgets-bad bench-section-check bench-section-check-bad
 
 # Step that each step needs
 CI_NEEDS_place-dsk_lane := synth
@@ -127,6 +129,11 @@ $(foreach step,ci-checks ci-checks-bad ci-equiv ci-equiv-bad $(addprefix ci-earl
 CI_THREADS_reset-xsim := 4
 CI_THREADS_reset-xsim-bad := 4
 CI_THREADS_ci-floorplan := 1
+
+# Checks of release 1.2 that need no layout: the minimum budgets against their arrivals, and the bench section of its
+# design descriptions, each with its bad input
+$(foreach step,budgets-check budgets-bad bench-section-check bench-section-check-bad,$(eval CI_THREADS_$(step) := 1))
+$(foreach step,bench-section-check bench-section-check-bad,$(eval CI_QUEUE_$(step) := designs))
 
 # The run no_fit_place of the step-grace bench, on the RTL of 1.0 where it must fail and of 1.1 where it must pass
 # Both builds write the patched copies in build/eco and build/eco2, so they follow one another. They start beside the

@@ -81,9 +81,50 @@ three shares of the period.
 The source partition's output delay is the period less its own share. The
 sink partition's input delay is the source share plus the channel. Setup
 uncertainty (28 ps) and the 5% derates are applied inside each partition
-again, so the split keeps that much in hand on each side. Every minimum
-delay is 0 ps, which takes the launching register's earliest change to
-coincide with the clock edge.
+again, so the split keeps that much in hand on each side.
+
+Releases 1.0 and 1.1 set every minimum delay to 0 ps, which takes the
+launching register's earliest change to coincide with the clock edge. From
+release 1.2 the minimum side is measured, as the next section describes.
+
+Minimum budgets
+---------------
+
+A minimum delay follows from the earliest change that the other side of the
+crossing gives or can take, measured on the routed levels of release 1.1 at
+the FF corner. ``flow/budget_arrivals.tcl`` times the three levels flat,
+with the top's constraints, and sets the delay of every hold buffer to 0 ps,
+so that the figures hold what the source gives and what the receiver needs
+but not the padding that the old budgets called for. Each figure counts from
+the mean clock arrival at the registers of the partition copy that owns the
+pin.
+
+* A partition input's minimum delay is its source's earliest arrival at the
+  pin: the clock-to-output of the launching register, or of the FIFO SRAM
+  with its early derate of 10%, then the port buffers and wire.
+* A partition output's minimum delay is the receiver's need turned round:
+  the arrival before which the receiver's capture register would miss hold,
+  through the receiver's port buffer, wire and logic.
+* Each group of ports in the constraints takes the worst bit over the four
+  lane copies and both modes, less a margin of 15 ps.
+
+The margin holds 10 ps for the measurement and 5 ps for the new layout.
+The new layout's clock trees place each copy's mean arrival a few
+picoseconds from where 1.1 had it, and the hold buffers that the old budgets
+called for are no longer there to hide it. The figures are conservative
+beyond the margin too, because a partition times a minimum input from the
+early arrival of its reference register and a minimum output against the
+late one, about 7 ps on each side at FF.
+
+``scripts/min_budgets.py`` writes the minimum delays into copies of the 1.0
+constraints under ``constraints/1v2``, the port entries of the 1.2 sign-off
+configurations and the table below. ``make budgets-check`` finds the
+committed files as the arrivals give them, and ``make budgets-bad`` fails
+the generator on a margin under 10 ps, a pin without an arrival, a number it
+cannot read and a group of ports that nothing measured. The maximum budgets
+stay as they are.
+
+.. include:: budgets_min.rst
 
 The channels follow the floorplan. The lane partitions sit in a column on
 the west and the skew partition in a column on the east. The pins of each
@@ -170,7 +211,7 @@ How each number follows
 Lane partition
 --------------
 
-.. list-table:: ``dsk_lane`` budgets (ps), min 0 in every mode
+.. list-table:: ``dsk_lane`` budgets (ps), min 0 in every mode up to release 1.1
    :header-rows: 1
 
    * - Port
@@ -238,7 +279,7 @@ Lane partition
 Skew partition
 --------------
 
-.. list-table:: ``dsk_skew`` budgets (ps), min 0 in every mode
+.. list-table:: ``dsk_skew`` budgets (ps), min 0 in every mode up to release 1.1
    :header-rows: 1
 
    * - Port
@@ -346,10 +387,12 @@ and 1 in ``shift``. At the top, chains 0 to 21 are on ``clk`` and chain 22
 is on ``mgmt_clk``, with the budgets of the top's data and register ports in
 ``func``.
 
-The layout repairs the hold of the partition inputs that come straight from
-top ports (``rx_data`` and ``scan_in``) against a minimum input delay of
--30 ps rather than 0 ps. This is a margin of the layout for the top's deeper
-clock tree, and the budgets above stay as they are.
+In releases 1.0 and 1.1 the layout repairs the hold of the partition
+inputs that come straight from top ports (``rx_data`` and ``scan_in``)
+against a minimum input delay of -30 ps rather than 0 ps. This is a margin
+of the layout for the top's deeper clock tree, and the budgets above stay as
+they are. Release 1.2 drops it, because the measured budgets of these
+inputs, -27 ps and -21 ps at the lane, already hold that tree.
 
 Crossings and resets
 --------------------

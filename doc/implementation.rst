@@ -284,3 +284,93 @@ cones with the other cells locked, and routes the touched nets
 incrementally. The parity flops go into the chain link nearest to each, so
 that no chain is re-ordered. The chains of each lane partition then hold
 756, 757, 758 and 765 flops.
+
+Release 1.2
+-----------
+
+Release 1.2 lays the three levels out again from the RTL of 1.1, on the
+outline, pins, pin order and macro places of 1.0, to take out the cells that
+the design does not need and to leave spares for the next change. Its
+settings are ``flow/1v2.cfg.tcl`` and its build folder ``build/1v2``. The
+builds of 1.0 and 1.1 keep their settings, constraints and results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - Minimum port budgets measured on the 1.1 layouts (Bowfell-DSK
+       partition budgets, section Minimum budgets)
+     - Every minimum delay of 0 ps called for hold padding at inputs whose
+       sources change much later, most of all the 816 ``rd_data`` bits of
+       the skew partition, whose source is an SRAM.
+   * - Hold repair with the delay cells ``HB1xp67`` to ``HB4xp67``, freed for
+       the hold repair alone
+     - One delay cell pads what took a chain of two or three buffers. Setup
+       repair would take them for buffers, so they stay barred there.
+   * - Hold repair once, on the global routes, and only of the ends that miss
+       the margin
+     - Setup repair on the global routes undid much of the padding that a
+       repair after the tree had put in, and padded other ends anew.
+   * - The top's port bands keep their rows only at the pins
+     - A band holds only the buffer of each port beside it, so its other rows
+       held end cells and taps alone.
+   * - Spare cells at every level
+     - The next change is a functional ECO on this database, in the lane and
+       skew partitions.
+
+The SRAMs keep the earlier clock of 1.0, 60 ps before the mean of their
+registers, in place of delay cells next to their pins. It meets the 50 ps of
+hold at their inputs and gives the read path the same time again.
+
+Spares
+~~~~~~
+
+Each spare group is twelve cells and a tie cell that holds all their inputs
+low. The mix covers the common functions and a scan flop to add a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+   * - ``INVx2``
+     - 2
+   * - ``BUFx2``
+     - 1
+   * - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - 1 each
+   * - ``AOI22x1``, ``OAI22x1``, ``XOR2x1``
+     - 1 each
+   * - ``SDFHx1``
+     - 2
+   * - ``TIELOx1``
+     - 1
+
+The groups stand at the centres of runs of the registers they may serve,
+taken in order across the partition. They come to about 1% of each level's
+synthesized cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Beside
+     - Groups
+     - Cells
+   * - ``dsk_lane``
+     - each lane's lock, realign and FIFO write registers
+     - 12
+     - 156 (1.22% of 12,802)
+   * - ``dsk_skew``
+     - round timer, trigger and read control, seven each
+     - 21
+     - 273 (1.10% of 24,816)
+   * - ``bowfell_dsk``
+     - counters (five) and registers (three)
+     - 8
+     - 104 (1.04% of 9,963)
+
+The gates are kept from every repair, and their tie nets too, so that no
+repair gives each input a tie cell of its own. The flops are left to the
+tools, and no chain takes them, so a change that uses one stitches it in.

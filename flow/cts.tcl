@@ -186,7 +186,9 @@ repair_timing -setup -setup_margin $setup_margin
 report_corner_slack "after the setup repair"
 
 # Repair hold at both corners
-repair_timing -hold -hold_margin $hold_margin
+if {$cts_hold_repair} {
+  repair_hold
+}
 report_corner_slack "after the hold repair"
 
 # Legalize

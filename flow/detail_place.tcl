@@ -48,6 +48,59 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Spread spare groups beside the logic that a later change may touch
+# Each area is a name pattern of registers. Its registers, in order of x, are cut into as many runs as the area has groups,
+# and a group of the mix, with a tie cell for its inputs, goes to the centre of each run.
+if {[info exists spare_areas]} {
+  set tie_master [$db findMaster [cell_name TIELOx1]]
+  foreach {area pattern groups} $spare_areas {
+    set points {}
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        lappend points [list $x $y]
+      }
+    }
+    if {[llength $points] < $groups} {
+      error "spares: [llength $points] registers match $pattern, fewer than the $groups groups of area $area"
+    }
+    set points [lsort -integer -index 0 $points]
+    for {set g 0} {$g < $groups} {incr g} {
+      set run [lrange $points [expr {$g * [llength $points] / $groups}] [expr {($g + 1) * [llength $points] / $groups - 1}]]
+      set x [expr {round([tcl::mathop::+ {*}[lmap point $run {lindex $point 0}]] / double([llength $run]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap point $run {lindex $point 1}]] / double([llength $run]))}]
+      set group "${area}_$g"
+      set tie [odb::dbInst_create $block $tie_master "spare_tie_$group"]
+      set tie_net [odb::dbNet_create $block "spare_low_$group"]
+      [$tie findITerm L] connect $tie_net
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      incr spares
+      foreach {base count} $spare_mix {
+        set master [$db findMaster [cell_name $base]]
+        set kind [expr {[$master isSequential] ? "flop" : [string tolower [regsub {x[0-9p]+$} $base {}]]}]
+        for {set i 0} {$i < $count} {incr i} {
+          set spare [odb::dbInst_create $block $master "spare_${kind}_${group}_$i"]
+          foreach iterm [$spare getITerms] {
+            if {[$iterm isInputSignal]} {
+              $iterm connect $tie_net
+            }
+          }
+          if {![$master isSequential]} {
+            $spare setDoNotTouch 1
+          }
+          $spare setLocation $x $y
+          $spare setPlacementStatus PLACED
+          incr spares
+        }
+      }
+
+      # Keep repairs from splitting the tie net, which gave each input of the spare flops a tie cell of its own
+      $tie_net setDoNotTouch 1
+    }
+  }
+}
 if {$spares > 0} {
   puts "Legal placement: $spares spare cells placed"
 }

@@ -381,6 +381,68 @@ foreach bus [lsort [array names bus_bits]] {
 }
 close $handle
 
+# Keep the port bands' rows only at the pins
+# A band holds only the buffers of the ports beside it, so a row of a band without a pin holds no cell, only its end cells
+# and taps.
+if {[info exists port_band_rows] && $port_band_rows eq "pins"} {
+  set pin_ys(west) {}
+  set pin_ys(east) {}
+  foreach bterm [$block getBTerms] {
+    set box [$bterm getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x < 0.1} {
+      lappend pin_ys(west) $y
+    } elseif {$x > $die_width - 0.1} {
+      lappend pin_ys(east) $y
+    }
+  }
+  set band_edge(west) [um [expr {$die_margin + $port_band + 0.01}]]
+  set band_edge(east) [um [expr {$die_width - $die_margin - $port_band - 0.01}]]
+  set band_cells {}
+  foreach inst [$block getInsts] {
+    if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+      lassign [$inst getLocation] x y
+      if {$x < $band_edge(west)} {
+        dict lappend band_cells "west $y" $inst
+      } elseif {$x >= $band_edge(east)} {
+        dict lappend band_cells "east $y" $inst
+      }
+    }
+  }
+  set rows_removed 0
+  set cells_removed 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= $band_edge(west)} {
+      set side west
+    } elseif {[$box xMin] >= $band_edge(east)} {
+      set side east
+    } else {
+      continue
+    }
+    set pinned 0
+    foreach y $pin_ys($side) {
+      if {$y >= [$box yMin] && $y <= [$box yMax]} {
+        set pinned 1
+        break
+      }
+    }
+    if {$pinned} {
+      continue
+    }
+    if {[dict exists $band_cells "$side [$box yMin]"]} {
+      foreach inst [dict get $band_cells "$side [$box yMin]"] {
+        odb::dbInst_destroy $inst
+        incr cells_removed
+      }
+    }
+    odb::dbRow_destroy $row
+    incr rows_removed
+  }
+  puts "Floorplan: $rows_removed port band rows without a pin removed, with their $cells_removed end cells and taps"
+}
+
 # Report and save
 report_design_area
 save_stage 2_floorplan 1

@@ -30,6 +30,9 @@ set memory_clock_reach 60
 # Repair margins
 set setup_margin 10
 set hold_margin 8
+set hold_repair_options {}
+set hold_delay_cells {}
+set cts_hold_repair 1
 
 # Inputs driven by top ports
 # Repair their hold for data 30 ps early, because the top times them against its own deeper tree, whose derates a partition does not see.

@@ -28,7 +28,7 @@ if {$route_step eq "global"} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold
   detailed_placement
   check_placement
 
@@ -55,7 +55,8 @@ if {$route_step eq "global"} {
 
   # Repair on extracted wires
   set rules [file join $platform_dir $extraction_rules]
-  repair_routed_timing -setup_margin 0 -hold_margin $hold_margin \
+  set hold_arguments [expr {$hold_repair_options eq {} ? {} : [list -hold_args $hold_repair_options]}]
+  repair_routed_timing -setup_margin 0 -hold_margin $hold_margin {*}$hold_arguments \
     -extract_args [list -ext_model_file $rules] -route_args [list -output_drc $violations]
   extract_parasitics -ext_model_file $rules -for_timing
   report_corner_slack "routed and extracted"

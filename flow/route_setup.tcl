@@ -125,6 +125,20 @@ proc read_route_constraints {sdc} {
   set_signoff_parts -noise_cures 0
 }
 
+# Repair hold
+# Free the release's delay cells for this repair alone, since setup repair would take them for buffers.
+proc repair_hold {} {
+  set delay_cells {}
+  if {$::hold_delay_cells ne {}} {
+    set delay_cells [get_lib_cells [lmap base $::hold_delay_cells {format */%s_ASAP7_75t_* $base}]]
+    unset_dont_use $delay_cells
+  }
+  repair_timing -hold -hold_margin $::hold_margin {*}$::hold_repair_options
+  if {$delay_cells ne {}} {
+    set_dont_use $delay_cells
+  }
+}
+
 # Read a global route's overflow summary
 # Edges over the reserve alone are counted apart, because their tracks are still free for the detailed router.
 proc route_overflow {text} {

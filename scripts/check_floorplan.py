@@ -575,7 +575,9 @@ def check_chains(report, level, design, masters):
         for comp, pin in connections:
             design["net_of"][(comp, pin)] = net
     ports = design["pins"]
-    scan_flops = {name for name, (master, _) in design["components"].items() if master.startswith("SDFH")}
+    # Leave out the spare scan flops, whose inputs are tied until a change wires them
+    scan_flops = {name for name, (master, _) in design["components"].items()
+                  if master.startswith("SDFH") and not name.startswith("spare_")}
     chained = set()
     for bit, clock in SCAN_CHAINS[level].items():
         start = ports.get(f"scan_in[{bit}]", {}).get("net")
