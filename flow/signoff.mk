@@ -1,9 +1,11 @@
-# Whole sign-off of every level, before and after the FIFO parity change and the step grace change
+# Whole sign-off of every level, before and after the FIFO parity change and the step grace change, and of release 1.2
 
 SIGNOFF_JOBS ?= 4
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_LOGS := build/signoff_logs
-SIGNOFF_CONFIGS := dsk_lane dsk_skew bowfell_dsk dsk_lane_eco bowfell_dsk_eco dsk_lane_eco2 bowfell_dsk_eco2
+SIGNOFF_CONFIGS := dsk_lane dsk_skew bowfell_dsk dsk_lane_eco bowfell_dsk_eco dsk_lane_eco2 bowfell_dsk_eco2 \
+  dsk_lane_1v2 dsk_skew_1v2 bowfell_dsk_1v2
+SIGNOFF_CONFIGS_1V2 := dsk_lane_1v2 dsk_skew_1v2 bowfell_dsk_1v2
 SIGNOFF_PROGRESS := '^(PASS|FAIL|ERROR|N/A|OPEN|SIGNOFF) '
 
 # Layout products that each configuration reads
@@ -21,6 +23,11 @@ SIGNOFF_READS_dsk_lane_eco2 = $(call LEVEL_PRODUCTS,$(ECO2_LANE),dsk_lane) $(ECO
 SIGNOFF_READS_bowfell_dsk_eco2 = $(SIGNOFF_READS_dsk_lane_eco2) $(SIGNOFF_READS_dsk_skew) $(ECO_TOP)/6_final.v \
   $(ECO2_TOP)/6_final.gds $(ECO2_TOP_LIBS) $(addprefix $(ECO2_TOP)/,$(ECO2_TOP_KEPT))
 
+# Release 1.2 is laid out in a build folder of its own by a make of its own, so its runs read the whole layout
+SIGNOFF_READS_dsk_lane_1v2 = layout-1v2 $(V12)/designs/dsk_lane_1v2.json eco2-rtl eco2-tb
+SIGNOFF_READS_dsk_skew_1v2 = layout-1v2 $(V12)/designs/dsk_skew_1v2.json eco2-rtl eco2-tb
+SIGNOFF_READS_bowfell_dsk_1v2 = layout-1v2 eco2-rtl eco2-tb
+
 # Runs whose reports a run reads, or which it must follow
 # The top's level check reads its partitions' reports, which a partition's run empties when it starts.
 SIGNOFF_AFTER_bowfell_dsk := dsk_lane dsk_skew
@@ -28,6 +35,7 @@ SIGNOFF_AFTER_dsk_lane_eco := dsk_lane
 SIGNOFF_AFTER_bowfell_dsk_eco := dsk_lane_eco dsk_skew bowfell_dsk
 SIGNOFF_AFTER_dsk_lane_eco2 := dsk_lane_eco
 SIGNOFF_AFTER_bowfell_dsk_eco2 := dsk_lane_eco2 dsk_skew
+SIGNOFF_AFTER_bowfell_dsk_1v2 := dsk_lane_1v2 dsk_skew_1v2
 
 # Own checks, each with its bad input, and those repeated on the layouts with the change
 # The targets' bench step reads the top's sign-off report, so they follow the runs.
@@ -36,8 +44,14 @@ SIGNOFF_OWN := flat-timing flat-timing-bad targets-check targets-check-bad scan-
 SIGNOFF_OWN_ECO := flat-timing targets-check scan-shift-sim reset-xsim-netlist
 SIGNOFF_OWN_ECO2 := $(SIGNOFF_OWN_ECO)
 
-.PHONY: signoff signoff-products signoff-runs signoff-own signoff-own-eco signoff-own-eco2 signoff-summary signoff-release \
-  signoff-release-eco2 \
+# Own checks of release 1.2: those of the layouts on its folder, then its equivalence, budgets, bench section, targets
+# and cell classes, and the rebuild of 1.0 and 1.1
+SIGNOFF_OWN_1V2 := flat-timing targets-check scan-shift-sim reset-xsim-netlist
+SIGNOFF_OWN_1V2_MORE := equiv-1v2 equiv-1v2-bad budgets-check budgets-bad bench-section-check bench-section-check-bad \
+  targets-recovery-bad cell-classes rebuild-check rebuild-check-bad
+
+.PHONY: signoff signoff-products signoff-runs signoff-own signoff-own-eco signoff-own-eco2 signoff-own-1v2 signoff-own-1v2-more \
+  signoff-summary signoff-release signoff-release-eco2 signoff-release-1v2 signoff-1v2 \
   $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 
 # Build every product, then run the configurations in the order of their reads, then the own checks, and judge them all
@@ -54,6 +68,8 @@ signoff:
 	-@$(MAKE) --no-print-directory signoff-own
 	-@$(MAKE) --no-print-directory signoff-own-eco
 	-@$(MAKE) --no-print-directory signoff-own-eco2
+	-@$(MAKE) --no-print-directory signoff-own-1v2
+	-@$(MAKE) --no-print-directory signoff-own-1v2-more
 	@$(MAKE) --no-print-directory signoff-summary
 
 signoff-products: $(sort $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_READS_$(config))))
@@ -118,6 +134,10 @@ signoff-release:
 signoff-release-eco2:
 	@$(MAKE) --no-print-directory signoff-release SIGNOFF_RELEASE_CONFIGS="dsk_lane_eco2 bowfell_dsk_eco2"
 
+# The release bars on the configurations of release 1.2 alone, after a whole sign-off
+signoff-release-1v2:
+	@$(MAKE) --no-print-directory signoff-release SIGNOFF_RELEASE_CONFIGS="$(SIGNOFF_CONFIGS_1V2)"
+
 # One configuration alone, on the other runs' reports as they stand
 $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 	@$(MAKE) --no-print-directory $(foreach config,$(filter-out $*,$(SIGNOFF_CONFIGS)),-o $(SIGNOFF_LOGS)/$(config).log) $(SIGNOFF_LOGS)/$*.log
@@ -145,6 +165,12 @@ signoff-own-eco: $(ECO_LEVELS)/links.txt
 signoff-own-eco2: $(ECO2_LEVELS)/links.txt
 	$(call own_checks,SIGNOFF_OWN_ECO2,own_eco2.txt,$(ECO2_CHECK_VARIABLES))
 
+signoff-own-1v2:
+	$(call own_checks,SIGNOFF_OWN_1V2,own_1v2.txt,$(V12_CHECK_VARIABLES))
+
+signoff-own-1v2-more:
+	$(call own_checks,SIGNOFF_OWN_1V2_MORE,own_1v2_more.txt,)
+
 # Verdict of every configuration and result of every own check
 # A configuration with no verdict line, or a check with no result, counts as failed.
 signoff-summary:
@@ -165,9 +191,18 @@ signoff-summary:
 	    result=$$(awk -v step=$$step '$$1 == step { print $$2 }' $(SIGNOFF_LOGS)/own_eco2.txt 2>/dev/null | tail -n 1); \
 	    printf '  %-22s %s\n' $$step "$${result:-not run} (with step grace)"; \
 	  done; \
+	  for step in $(SIGNOFF_OWN_1V2); do \
+	    result=$$(awk -v step=$$step '$$1 == step { print $$2 }' $(SIGNOFF_LOGS)/own_1v2.txt 2>/dev/null | tail -n 1); \
+	    printf '  %-22s %s\n' $$step "$${result:-not run} (release 1.2)"; \
+	  done; \
+	  for step in $(SIGNOFF_OWN_1V2_MORE); do \
+	    result=$$(awk -v step=$$step '$$1 == step { print $$2 }' $(SIGNOFF_LOGS)/own_1v2_more.txt 2>/dev/null | tail -n 1); \
+	    printf '  %-22s %s\n' $$step "$${result:-not run} (release 1.2)"; \
+	  done; \
 	} | tee $(SIGNOFF_LOGS)/summary.txt
 	@passed=$$(grep -cE '^  \S+ +(SIGNOFF PASS |passed )' $(SIGNOFF_LOGS)/summary.txt); \
-	  total=$$(($(words $(SIGNOFF_CONFIGS)) + $(words $(SIGNOFF_OWN)) + $(words $(SIGNOFF_OWN_ECO)) + $(words $(SIGNOFF_OWN_ECO2)))); \
+	  total=$$(($(words $(SIGNOFF_CONFIGS)) + $(words $(SIGNOFF_OWN)) + $(words $(SIGNOFF_OWN_ECO)) + $(words $(SIGNOFF_OWN_ECO2)) \
+	    + $(words $(SIGNOFF_OWN_1V2)) + $(words $(SIGNOFF_OWN_1V2_MORE)))); \
 	  echo "signoff: $$passed of $$total configurations and own checks passed" | tee -a $(SIGNOFF_LOGS)/summary.txt; \
 	  test $$passed -eq $$total
 

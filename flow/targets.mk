@@ -5,10 +5,11 @@ TARGETS_BAD := $(LAYOUT_BUILD)/targets_bad
 TARGETS_SIGNOFF ?= build/signoff/bowfell_dsk
 TARGETS_THREADS ?= 4
 IR_CORNERS := slow fast
-TARGETS_STEPS := targets-slvt ir-check targets-bench targets-floorplan
+TARGETS_MORE ?=
+TARGETS_STEPS := targets-slvt ir-check targets-bench targets-floorplan $(TARGETS_MORE)
 IR_RESULTS := $(foreach corner,$(IR_CORNERS),$(foreach level,$(LAYOUT_LEVELS),$(TARGETS_BUILD)/$(level)/ir_$(corner).txt))
 
-.PHONY: targets-check targets-check-bad $(TARGETS_STEPS)
+.PHONY: targets-check targets-check-bad targets-recovery targets-recovery-bad $(TARGETS_STEPS)
 
 # Run every step even after a failure, so that each target gets its verdict
 # Name the first makefile again, because a run started with -f passes it to no sub-make.
@@ -35,6 +36,22 @@ targets-bench:
 targets-floorplan:
 	@$(PYTHON) scripts/check_floorplan.py --build $(LAYOUT_BUILD) --platform $(LAYOUT_PLATFORM) --stage 4_place
 	@$(PYTHON) scripts/check_floorplan.py --build $(LAYOUT_BUILD) --platform $(LAYOUT_PLATFORM) --stage 6_final
+
+# Hold buffers of the placed design and spares of each level, the targets of release 1.2
+targets-recovery:
+	@$(PYTHON) scripts/check_targets.py recovery --build $(LAYOUT_BUILD)
+
+# The recovery check must fail the layouts of release 1.1, which hold 10,956 hold buffers and no spares at the top
+TARGETS_RECOVERY_BAD := build/targets_recovery_bad
+targets-recovery-bad: build/eco2_levels/links.txt
+	@mkdir -p $(TARGETS_RECOVERY_BAD)
+	@$(PYTHON) scripts/check_targets.py recovery --build build/eco2_levels > $(TARGETS_RECOVERY_BAD)/check.log 2>&1; \
+	  echo "targets-recovery-bad: check exit $$?" >> $(TARGETS_RECOVERY_BAD)/check.log
+	@grep -E '^MISS|exit' $(TARGETS_RECOVERY_BAD)/check.log
+	@grep -q 'check exit 1' $(TARGETS_RECOVERY_BAD)/check.log
+	@grep -q '^MISS bowfell_dsk hold buffers of the placed design: 10956 ' $(TARGETS_RECOVERY_BAD)/check.log
+	@grep -q '^MISS bowfell_dsk spares: 0 spare cells' $(TARGETS_RECOVERY_BAD)/check.log
+	@echo "targets-recovery-bad: the check failed the layouts of 1.1, as it must"
 
 # Static IR drop
 ir-check: $(IR_RESULTS)

@@ -251,6 +251,50 @@ def check_bench(report, args):
             report.judge(TOP, key, within(value, relation, bound), f"{value:g}, {relation} {bound:g}")
 
 
+# Hold buffers and spares of release 1.2
+HOLD_BUFFERS_MAX = 3650
+LANE_COPIES = 4
+SPARE_SHARE = (0.8, 1.5)
+HOLD_NAME = re.compile(r"^hold\d+$")
+SPARE_NAME = re.compile(r"^spare_(?:tie_(\w+_\d+)|[a-z]+[0-9]*_(\w+_\d+)_\d+)$")
+
+
+def synthesized_cells(path):
+    cells = 0
+    with open(path) as handle:
+        for line in handle:
+            if re.match(r"^\s+[A-Za-z0-9_]+_ASAP7_75t_(R|L|SL)\s", line):
+                cells += 1
+    return cells
+
+
+def check_recovery(report, args):
+    holds = {}
+    for level in LEVELS:
+        path = os.path.join(args.build, level, "6_final.def")
+        print(f"recovery: {level} from {path}", flush=True)
+        try:
+            components = def_components(path)
+            cells = synthesized_cells(os.path.join(args.build, level, "synth.v"))
+        except OSError as error:
+            report.judge(level, "hold buffers", False, f"cannot read: {error}")
+            continue
+        holds[level] = sum(1 for name in components if HOLD_NAME.match(name))
+        spares = [name for name in components if name.startswith("spare_")]
+        groups = {next(part for part in SPARE_NAME.match(name).groups() if part) for name in spares if SPARE_NAME.match(name)}
+        unnamed = [name for name in spares if not SPARE_NAME.match(name)]
+        share = 100.0 * len(spares) / cells if cells else 0.0
+        low, high = SPARE_SHARE
+        report.judge(level, "spares", not unnamed and groups and low <= share <= high,
+                     f"{len(spares)} spare cells in {len(groups)} groups, {share:.2f}% of {cells} synthesized cells, "
+                     f"planned {low:g} to {high:g}%" + (f", unnamed {unnamed[0]}" if unnamed else ""))
+    if len(holds) == len(LEVELS):
+        placed = sum(holds[level] * (LANE_COPIES if level == "dsk_lane" else 1) for level in LEVELS)
+        report.judge(TOP, "hold buffers of the placed design", placed <= HOLD_BUFFERS_MAX,
+                     f"{placed} ({', '.join(f'{level} {count}' for level, count in holds.items())}, "
+                     f"{LANE_COPIES} lane copies), at most {HOLD_BUFFERS_MAX}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Checks of the targets on the final layouts")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -264,12 +308,14 @@ def main():
     ir.add_argument("--results", default="build/targets")
     bench = commands.add_parser("bench", help="latency and throughput of the top's bench")
     bench.add_argument("--signoff", default=os.path.join("build", "signoff", TOP))
+    recovery = commands.add_parser("recovery", help="hold buffers of the placed design and spares of each level")
+    recovery.add_argument("--build", default="build")
     args = parser.parse_args()
     if args.command == "slvt" and (args.def_path or args.netlist) and len(args.level or []) != 1:
         parser.error("--def and --netlist need exactly one --level")
 
     report = Report()
-    {"slvt": check_slvt, "ir": check_ir, "bench": check_bench}[args.command](report, args)
+    {"slvt": check_slvt, "ir": check_ir, "bench": check_bench, "recovery": check_recovery}[args.command](report, args)
     if report.misses:
         print(f"targets {args.command}: {len(report.misses)} misses: {', '.join(report.misses)}")
         return 1
