@@ -141,3 +141,38 @@ equiv-synth-dsk_lane_eco2-bad: build/dsk_lane_eco2/synth_am_seen_inverted.eqchec
 equiv-synth-dsk_lane_eco2-parity-only: build/dsk_lane_eco2/synth_parity_only.eqcheck/verdict.txt
 	@grep -qx different $< || { echo "equiv-synth-dsk_lane_eco2-parity-only: the check found no difference, its verdict is $$(cat $<)"; exit 1; }
 	@echo "equiv-synth-dsk_lane_eco2-parity-only: the check found that the netlist of the parity change lacks step grace, as it must"
+
+# Release 1.2: each level's synthesized and routed netlists against the RTL of 1.1, and a bad input of each
+# The reference of each level is the synthesis run of its 1.1 RTL: the lane's with both patches, the others' unchanged.
+V12_EQUIV_LEVELS := dsk_lane dsk_skew bowfell_dsk
+V12_EQUIV_RTL_dsk_lane := build/dsk_lane_eco2
+V12_EQUIV_RTL_dsk_skew := build/dsk_skew
+V12_EQUIV_RTL_bowfell_dsk := build/bowfell_dsk
+
+# Bad input: the routed netlist with its first AND2x2 made an OR2x2
+# $(1) the netlist written, $(2) the netlist it copies.
+define gate_changed
+$(1): $(2)
+	@gate=$$$$(grep -m1 -E '^ *AND2x2_ASAP7_75t_[RLS]+ ' $$< | awk '{print $$$$2}'); \
+	  test -n "$$$$gate" || { echo "equiv-1v2-bad: no AND2x2 in $$<"; exit 1; }; \
+	  sed -E '0,/^( *)AND2x2_ASAP7_75t_([RLS]+) /s//\1OR2x2_ASAP7_75t_\2 /' $$< > $$@.new; \
+	  if cmp -s $$< $$@.new; then echo "equiv-1v2-bad: $$< did not change"; rm -f $$@.new; exit 1; fi; \
+	  mv $$@.new $$@; echo "equiv-1v2-bad: $$$$gate made an OR2x2 in $$@"
+endef
+
+$(foreach level,$(V12_EQUIV_LEVELS),$(eval $(call synth_netlist_equiv,build/1v2/$(level)/synth,build/1v2/$(level)/synth.v,$(V12_EQUIV_RTL_$(level)),$(level))))
+$(foreach level,$(V12_EQUIV_LEVELS),$(eval $(call final_equiv,build/1v2/$(level)/final,build/1v2/$(level)/6_final.v,$(V12_EQUIV_RTL_$(level)),$(level))))
+$(foreach level,$(V12_EQUIV_LEVELS),$(eval $(call gate_changed,build/1v2/$(level)/6_final_gate_changed.v,build/1v2/$(level)/6_final.v)))
+$(foreach level,$(V12_EQUIV_LEVELS),$(eval $(call final_equiv,build/1v2/$(level)/final_bad,build/1v2/$(level)/6_final_gate_changed.v,$(V12_EQUIV_RTL_$(level)),$(level))))
+
+.PHONY: equiv-1v2 equiv-1v2-bad
+equiv-1v2: $(foreach level,$(V12_EQUIV_LEVELS),build/1v2/$(level)/synth.eqcheck.pass build/1v2/$(level)/final.eqcheck.pass)
+	@echo "equiv-1v2: the synthesized and routed netlists of every 1.2 level equivalent to the RTL of 1.1"
+
+# The check must find each level's changed gate different
+equiv-1v2-bad: $(foreach level,$(V12_EQUIV_LEVELS),build/1v2/$(level)/final_bad.eqcheck/verdict.txt)
+	@for level in $(V12_EQUIV_LEVELS); do \
+	  verdict=$$(cat build/1v2/$$level/final_bad.eqcheck/verdict.txt); echo "equiv-1v2-bad: $$level $$verdict"; \
+	  test "$$verdict" = different || { echo "equiv-1v2-bad: the check found no difference in $$level"; exit 1; }; \
+	done
+	@echo "equiv-1v2-bad: the check found the changed gate of every level, as it must"
