@@ -198,8 +198,3 @@ bench-section-check-bad: $(V12_BENCH_DESIGNS)
 # Variables that point the own checks at the 1.2 layouts
 V12_CHECK_VARIABLES = LAYOUT_BUILD=$(V12) FLAT_REPORTS=$(V12)/flat SIM_NETLIST_BUILD=$(V12) SCANSIM=$(V12)/scansim XSIM=$(V12)/xsim \
   TARGETS_SIGNOFF=build/signoff/bowfell_dsk_1v2 TARGETS_MORE=targets-recovery
-
-# Whole sign-off of release 1.2 alone: its layouts, its three runs, its own checks and their summary
-signoff-1v2:
-	@$(MAKE) --no-print-directory SIGNOFF_CONFIGS="$(SIGNOFF_CONFIGS_1V2)" SIGNOFF_OWN= SIGNOFF_OWN_ECO= SIGNOFF_OWN_ECO2= \
-	  SIGNOFF_LOGS=build/signoff_logs_1v2 signoff

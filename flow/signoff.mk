@@ -1,11 +1,17 @@
-# Whole sign-off of every level, before and after the FIFO parity change and the step grace change, and of release 1.2
+# Whole sign-off of release 1.2, and of the earlier releases as a target of its own
 
 SIGNOFF_JOBS ?= 4
 SIGNOFF_PARALLEL ?= 2
-SIGNOFF_LOGS := build/signoff_logs
-SIGNOFF_CONFIGS := dsk_lane dsk_skew bowfell_dsk dsk_lane_eco bowfell_dsk_eco dsk_lane_eco2 bowfell_dsk_eco2 \
-  dsk_lane_1v2 dsk_skew_1v2 bowfell_dsk_1v2
+SIGNOFF_CONFIGS_EARLIER := dsk_lane dsk_skew bowfell_dsk dsk_lane_eco bowfell_dsk_eco dsk_lane_eco2 bowfell_dsk_eco2
 SIGNOFF_CONFIGS_1V2 := dsk_lane_1v2 dsk_skew_1v2 bowfell_dsk_1v2
+SIGNOFF_CONFIGS := $(SIGNOFF_CONFIGS_EARLIER) $(SIGNOFF_CONFIGS_1V2)
+
+# What make signoff runs: the configurations, the groups of own checks and the folder of logs
+# The earlier releases' products are built too, for the rebuild check among the own checks of 1.2.
+SIGNOFF_RUN ?= $(SIGNOFF_CONFIGS_1V2)
+SIGNOFF_OWN_GROUPS ?= own-1v2 own-1v2-more
+SIGNOFF_LOGS ?= build/signoff_logs
+SIGNOFF_PRODUCTS_MORE ?= $(foreach config,$(SIGNOFF_CONFIGS_EARLIER),$(SIGNOFF_READS_$(config)))
 SIGNOFF_PROGRESS := '^(PASS|FAIL|ERROR|N/A|OPEN|SIGNOFF) '
 
 # Layout products that each configuration reads
@@ -50,8 +56,8 @@ SIGNOFF_OWN_1V2 := flat-timing targets-check scan-shift-sim reset-xsim-netlist
 SIGNOFF_OWN_1V2_MORE := equiv-1v2 equiv-1v2-bad budgets-check budgets-bad bench-section-check bench-section-check-bad \
   targets-recovery-bad cell-classes rebuild-check rebuild-check-bad
 
-.PHONY: signoff signoff-products signoff-runs signoff-own signoff-own-eco signoff-own-eco2 signoff-own-1v2 signoff-own-1v2-more \
-  signoff-summary signoff-release signoff-release-eco2 signoff-release-1v2 signoff-1v2 \
+.PHONY: signoff signoff-earlier signoff-products signoff-runs signoff-own signoff-own-eco signoff-own-eco2 signoff-own-1v2 \
+  signoff-own-1v2-more signoff-summary signoff-release signoff-release-eco2 \
   $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 
 # Build every product, then run the configurations in the order of their reads, then the own checks, and judge them all
@@ -61,20 +67,21 @@ SIGNOFF_OWN_1V2_MORE := equiv-1v2 equiv-1v2-bad budgets-check budgets-bad bench-
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/*.log $(SIGNOFF_LOGS)/*.txt
-	@echo "signoff: $(words $(SIGNOFF_CONFIGS)) configurations on $(SIGNOFF_JOBS) cores each, logs in $(SIGNOFF_LOGS)"
+	@echo "signoff: $(words $(SIGNOFF_RUN)) configurations on $(SIGNOFF_JOBS) cores each, logs in $(SIGNOFF_LOGS)"
 	-@if $(MAKE) --no-print-directory -j1 -k signoff-products; then jobs=$(SIGNOFF_PARALLEL); else jobs=1; fi; \
 	  echo "signoff: layout products built, up to $$jobs runs side by side"; \
 	  $(MAKE) --no-print-directory -j$$jobs -k signoff-runs
-	-@$(MAKE) --no-print-directory signoff-own
-	-@$(MAKE) --no-print-directory signoff-own-eco
-	-@$(MAKE) --no-print-directory signoff-own-eco2
-	-@$(MAKE) --no-print-directory signoff-own-1v2
-	-@$(MAKE) --no-print-directory signoff-own-1v2-more
+	-@for group in $(SIGNOFF_OWN_GROUPS); do $(MAKE) --no-print-directory signoff-$$group; done
 	@$(MAKE) --no-print-directory signoff-summary
 
-signoff-products: $(sort $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_READS_$(config))))
+# The earlier releases' seven configurations and their own checks, with logs of their own
+signoff-earlier:
+	@$(MAKE) --no-print-directory SIGNOFF_RUN="$(SIGNOFF_CONFIGS_EARLIER)" SIGNOFF_OWN_GROUPS="own own-eco own-eco2" \
+	  SIGNOFF_LOGS=build/signoff_logs_earlier SIGNOFF_PRODUCTS_MORE= signoff
 
-signoff-runs: $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_LOGS)/$(config).log)
+signoff-products: $(sort $(foreach config,$(SIGNOFF_RUN),$(SIGNOFF_READS_$(config))) $(SIGNOFF_PRODUCTS_MORE))
+
+signoff-runs: $(foreach config,$(SIGNOFF_RUN),$(SIGNOFF_LOGS)/$(config).log)
 
 # One whole run, with its figures recorded and its output and verdict in the log
 define signoff_run
@@ -91,7 +98,7 @@ $(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_run,$(config))))
 
 # The release bars: every configuration again with --release, in the same order, after a whole sign-off
 # It records nothing, so that its record check compares the figures that the whole sign-off recorded.
-SIGNOFF_RELEASE_LOGS := build/signoff_release_logs
+SIGNOFF_RELEASE_LOGS ?= build/signoff_release_logs
 define signoff_release_run
 $(SIGNOFF_RELEASE_LOGS)/$(1).log: signoff/$(1).toml $(foreach run,$(SIGNOFF_AFTER_$(1)),$(SIGNOFF_RELEASE_LOGS)/$(run).log) FORCE
 	@mkdir -p $$(@D)
@@ -106,7 +113,7 @@ $(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_release_run,$(config))
 
 # Configurations of the release pass
 # A narrowed pass leaves the other configurations' release logs as they are, and runs none of them first.
-SIGNOFF_RELEASE_CONFIGS ?= $(SIGNOFF_CONFIGS)
+SIGNOFF_RELEASE_CONFIGS ?= $(SIGNOFF_RUN)
 SIGNOFF_RELEASE_SKIPPED = $(foreach config,$(filter-out $(SIGNOFF_RELEASE_CONFIGS),$(SIGNOFF_CONFIGS)),-o $(SIGNOFF_RELEASE_LOGS)/$(config).log)
 SIGNOFF_RELEASE_CLEAN = $(if $(SIGNOFF_RELEASE_SKIPPED),$(foreach config,$(SIGNOFF_RELEASE_CONFIGS),$(SIGNOFF_RELEASE_LOGS)/$(config).log) \
   $(SIGNOFF_RELEASE_LOGS)/summary.txt,$(SIGNOFF_RELEASE_LOGS)/*.log $(SIGNOFF_RELEASE_LOGS)/*.txt)
@@ -130,13 +137,10 @@ signoff-release:
 	  echo "signoff-release: $$passed of $(words $(SIGNOFF_RELEASE_CONFIGS)) configurations passed the release bars" | tee -a $(SIGNOFF_RELEASE_LOGS)/summary.txt; \
 	  test $$passed -eq $(words $(SIGNOFF_RELEASE_CONFIGS))
 
-# The release bars on the configurations of the step grace change alone, after a whole sign-off
+# The release bars on the configurations of the step grace change alone, after a sign-off of the earlier releases
 signoff-release-eco2:
-	@$(MAKE) --no-print-directory signoff-release SIGNOFF_RELEASE_CONFIGS="dsk_lane_eco2 bowfell_dsk_eco2"
-
-# The release bars on the configurations of release 1.2 alone, after a whole sign-off
-signoff-release-1v2:
-	@$(MAKE) --no-print-directory signoff-release SIGNOFF_RELEASE_CONFIGS="$(SIGNOFF_CONFIGS_1V2)"
+	@$(MAKE) --no-print-directory signoff-release SIGNOFF_RELEASE_CONFIGS="dsk_lane_eco2 bowfell_dsk_eco2" \
+	  SIGNOFF_LOGS=build/signoff_logs_earlier SIGNOFF_RELEASE_LOGS=build/signoff_release_logs_earlier
 
 # One configuration alone, on the other runs' reports as they stand
 $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
@@ -173,36 +177,36 @@ signoff-own-1v2-more:
 
 # Verdict of every configuration and result of every own check
 # A configuration with no verdict line, or a check with no result, counts as failed.
+SIGNOFF_LIST_own := SIGNOFF_OWN
+SIGNOFF_LIST_own-eco := SIGNOFF_OWN_ECO
+SIGNOFF_LIST_own-eco2 := SIGNOFF_OWN_ECO2
+SIGNOFF_LIST_own-1v2 := SIGNOFF_OWN_1V2
+SIGNOFF_LIST_own-1v2-more := SIGNOFF_OWN_1V2_MORE
+SIGNOFF_FILE_own := own.txt
+SIGNOFF_FILE_own-eco := own_eco.txt
+SIGNOFF_FILE_own-eco2 := own_eco2.txt
+SIGNOFF_FILE_own-1v2 := own_1v2.txt
+SIGNOFF_FILE_own-1v2-more := own_1v2_more.txt
+SIGNOFF_LABEL_own := base
+SIGNOFF_LABEL_own-eco := with the change
+SIGNOFF_LABEL_own-eco2 := with step grace
+SIGNOFF_LABEL_own-1v2 := release 1.2 layouts
+SIGNOFF_LABEL_own-1v2-more := release 1.2
+SIGNOFF_OWN_TOTAL = $(words $(foreach group,$(SIGNOFF_OWN_GROUPS),$($(SIGNOFF_LIST_$(group)))))
+
 signoff-summary:
 	@{ echo "Sign-off summary"; \
-	  for config in $(SIGNOFF_CONFIGS); do \
+	  for config in $(SIGNOFF_RUN); do \
 	    verdict=$$(grep -hs '^SIGNOFF ' $(SIGNOFF_LOGS)/$$config.log | tail -n 1); \
-	    printf '  %-22s %s\n' $$config "$${verdict:-not run, no verdict in $(SIGNOFF_LOGS)/$$config.log}"; \
+	    printf '  %-24s %s\n' $$config "$${verdict:-not run, no verdict in $(SIGNOFF_LOGS)/$$config.log}"; \
 	  done; \
-	  for step in $(SIGNOFF_OWN); do \
-	    result=$$(awk -v step=$$step '$$1 == step { print $$2 }' $(SIGNOFF_LOGS)/own.txt 2>/dev/null | tail -n 1); \
-	    printf '  %-22s %s\n' $$step "$${result:-not run} (base)"; \
-	  done; \
-	  for step in $(SIGNOFF_OWN_ECO); do \
-	    result=$$(awk -v step=$$step '$$1 == step { print $$2 }' $(SIGNOFF_LOGS)/own_eco.txt 2>/dev/null | tail -n 1); \
-	    printf '  %-22s %s\n' $$step "$${result:-not run} (with the change)"; \
-	  done; \
-	  for step in $(SIGNOFF_OWN_ECO2); do \
-	    result=$$(awk -v step=$$step '$$1 == step { print $$2 }' $(SIGNOFF_LOGS)/own_eco2.txt 2>/dev/null | tail -n 1); \
-	    printf '  %-22s %s\n' $$step "$${result:-not run} (with step grace)"; \
-	  done; \
-	  for step in $(SIGNOFF_OWN_1V2); do \
-	    result=$$(awk -v step=$$step '$$1 == step { print $$2 }' $(SIGNOFF_LOGS)/own_1v2.txt 2>/dev/null | tail -n 1); \
-	    printf '  %-22s %s\n' $$step "$${result:-not run} (release 1.2)"; \
-	  done; \
-	  for step in $(SIGNOFF_OWN_1V2_MORE); do \
-	    result=$$(awk -v step=$$step '$$1 == step { print $$2 }' $(SIGNOFF_LOGS)/own_1v2_more.txt 2>/dev/null | tail -n 1); \
-	    printf '  %-22s %s\n' $$step "$${result:-not run} (release 1.2)"; \
-	  done; \
+	  $(foreach group,$(SIGNOFF_OWN_GROUPS),for step in $($(SIGNOFF_LIST_$(group))); do \
+	    result=$$(awk -v step=$$step '$$1 == step { print $$2 }' $(SIGNOFF_LOGS)/$(SIGNOFF_FILE_$(group)) 2>/dev/null | tail -n 1); \
+	    printf '  %-24s %s\n' $$step "$${result:-not run} ($(SIGNOFF_LABEL_$(group)))"; \
+	  done;) \
 	} | tee $(SIGNOFF_LOGS)/summary.txt
 	@passed=$$(grep -cE '^  \S+ +(SIGNOFF PASS |passed )' $(SIGNOFF_LOGS)/summary.txt); \
-	  total=$$(($(words $(SIGNOFF_CONFIGS)) + $(words $(SIGNOFF_OWN)) + $(words $(SIGNOFF_OWN_ECO)) + $(words $(SIGNOFF_OWN_ECO2)) \
-	    + $(words $(SIGNOFF_OWN_1V2)) + $(words $(SIGNOFF_OWN_1V2_MORE)))); \
+	  total=$$(($(words $(SIGNOFF_RUN)) + $(SIGNOFF_OWN_TOTAL))); \
 	  echo "signoff: $$passed of $$total configurations and own checks passed" | tee -a $(SIGNOFF_LOGS)/summary.txt; \
 	  test $$passed -eq $$total
 
