@@ -46,3 +46,9 @@ set hold_repair_options {-hold_missed_only -setup_margin 10}
 # Repair hold once, on the global routes
 # Setup repair there speeds up paths that the hold repair after the tree had padded, and pads others anew.
 set cts_hold_repair 0
+
+# Repair chains
+# Take out, on the global routes, the chains of repair cells whose paths and driver keep over 150 ps of setup slack.
+# A trial that moves the worst slack by under 2 ps stays, since the estimate on global routes spreads more than that.
+set idle_chain_slack 150
+set idle_chain_tolerance 2

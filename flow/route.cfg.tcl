@@ -33,6 +33,8 @@ set hold_margin 8
 set hold_repair_options {}
 set hold_delay_cells {}
 set cts_hold_repair 1
+set idle_chain_slack {}
+set idle_chain_tolerance 0
 
 # Inputs driven by top ports
 # Repair their hold for data 30 ps early, because the top times them against its own deeper tree, whose derates a partition does not see.

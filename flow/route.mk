@@ -103,9 +103,11 @@ $(LAYOUT_BUILD)/bowfell_dsk/6_final.gds: $(foreach part,$(LAYOUT_PARTITIONS),$(L
 # the flat netlist of the top with one copy of each partition's module, and the flat timing reports of these layouts.
 # Every file is read as it stands, and the flat timing must be newer than each netlist and parasitics file it timed.
 HANDOFF := $(LAYOUT_BUILD)/handoff
+HANDOFF_SDC_DIR ?= constraints
+HANDOFF_SDC = $(firstword $(wildcard $(HANDOFF_SDC_DIR)/$(1).$(2).sdc) constraints/$(1).$(2).sdc)
 HANDOFF_FILES = $(LAYOUT_BUILD)/$(1)/6_final.gds $(LAYOUT_BUILD)/$(1)/views/$(1).lef \
   $(foreach corner,$(ROUTE_CORNERS),$(LAYOUT_BUILD)/$(1)/views/$(1)_$(corner).lib $(LAYOUT_BUILD)/$(1)/6_final_$(corner).spef) \
-  $(LAYOUT_BUILD)/$(1)/6_final.v constraints/$(1).func.sdc constraints/$(1).shift.sdc
+  $(LAYOUT_BUILD)/$(1)/6_final.v $(call HANDOFF_SDC,$(1),func) $(call HANDOFF_SDC,$(1),shift)
 HANDOFF_TIMED = $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_BUILD)/$(level)/6_final.v \
   $(foreach corner,$(FLAT_CORNERS),$(LAYOUT_BUILD)/$(level)/6_final_$(corner).spef))
 HANDOFF_TIMING = $(FLAT_REPORTS)/summary.txt $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT_REPORTS)/$(corner)_$(mode).rpt))
@@ -127,8 +129,8 @@ handoff:
 	  cp $(LAYOUT_BUILD)/$$level/views/$$level.lef $(LAYOUT_BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/; \
 	  cp $(LAYOUT_BUILD)/$$level/6_final.v $(HANDOFF)/$$level/$$level.v; \
 	  for corner in $(ROUTE_CORNERS); do cp $(LAYOUT_BUILD)/$$level/6_final_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; done; \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
 	done
+	@$(foreach level,$(LAYOUT_LEVELS),cp $(call HANDOFF_SDC,$(level),func) $(call HANDOFF_SDC,$(level),shift) $(HANDOFF)/$(level)/;)
 	@cat $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_BUILD)/$(level)/6_final.v) > $(HANDOFF)/bowfell_dsk_flat.v
 	@mkdir -p $(HANDOFF)/flat_timing
 	@cp $(HANDOFF_TIMING) $(HANDOFF)/flat_timing/

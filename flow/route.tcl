@@ -28,6 +28,7 @@ if {$route_step eq "global"} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin
+  remove_idle_repair_chains
   repair_hold
   detailed_placement
   check_placement

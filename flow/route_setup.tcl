@@ -139,6 +139,108 @@ proc repair_hold {} {
   }
 }
 
+# Take out repair chains that gain nothing
+# A chain is two or more repair buffers or inverters in a row, each the only load of the one before, with an even number
+# of inverters. Where the paths through a chain and through its driver keep more setup slack than the release's limit,
+# the chain shields no late path, and its loads go back onto the chain's input net. All such chains come out in one trial, with a design repair for slew and load after, and the
+# trial stays only if the worst setup slack of each corner stays at the margin, or where it was below, falls by no more
+# than the release's tolerance, which is under the spread of the estimate on global routes.
+proc repair_chain_cell {inst} {
+  return [expr {[regexp {^(rebuffer|load_slew|max_length|max_cap|wire|split)[0-9]+$} [$inst getName]]
+    && [regexp {^(BUF|INV)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]}]
+}
+
+proc signal_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc remove_idle_repair_chains {} {
+  if {$::idle_chain_slack eq {}} {
+    return
+  }
+  set block [ord::get_db_block]
+  set idle {}
+  set chains 0
+  foreach inst [$block getInsts] {
+    if {![repair_chain_cell $inst]} {
+      continue
+    }
+    set input_net [[$inst findITerm A] getNet]
+    set driver [$input_net getFirstOutput]
+    if {$driver ne "NULL" && [repair_chain_cell [$driver getInst]]
+        && [llength [signal_loads [[[$driver getInst] findITerm Y] getNet]]] == 1} {
+      continue
+    }
+    set chain [list $inst]
+    while {1} {
+      set loads [signal_loads [[[lindex $chain end] findITerm Y] getNet]]
+      if {[llength $loads] != 1 || ![repair_chain_cell [[lindex $loads 0] getInst]]} {
+        break
+      }
+      lappend chain [[lindex $loads 0] getInst]
+    }
+    set inverters [llength [lsearch -all [lmap cell $chain {string match INV* [[$cell getMaster] getName]}] 1]]
+    set kept_loads [lmap iterm [signal_loads [[[lindex $chain end] findITerm Y] getNet]] {expr {[[$iterm getInst] isDoNotTouch] ? 1 : [continue]}}]
+    if {[llength $chain] < 2 || $inverters % 2 || $kept_loads ne {}} {
+      continue
+    }
+    incr chains
+    set pins [list [get_pins [[lindex $chain end] getName]/Y]]
+    if {$driver ne "NULL"} {
+      lappend pins [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    }
+    set slacks [lmap pin $pins {get_property $pin slack_max}]
+    if {[lsearch -not -regexp $slacks {^-?[0-9.e+]+$}] < 0 && [tcl::mathfunc::min {*}$slacks] > $::idle_chain_slack} {
+      lappend idle $chain
+    }
+  }
+  set cells [llength [concat {*}$idle]]
+  stage_note "[llength $idle] of $chains repair chains keep over $::idle_chain_slack ps of setup slack, $cells cells"
+  if {$idle eq {}} {
+    return
+  }
+  set before [lmap corner $::repair_corners {sta::worst_slack -max -corner $corner}]
+  begin_trial
+  foreach chain $idle {
+    set input_net [[[lindex $chain 0] findITerm A] getNet]
+    set output_net [[[lindex $chain end] findITerm Y] getNet]
+    foreach iterm [signal_loads $output_net] {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+    foreach cell $chain {
+      odb::dbInst_destroy $cell
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  repair_design
+  estimate_parasitics -global_routing
+  set worst [lmap corner $::repair_corners {sta::worst_slack -max -corner $corner}]
+  set lost 0
+  foreach old $before new $worst {
+    if {$new < min($old, $::setup_margin) - $::idle_chain_tolerance} {
+      set lost 1
+    }
+  }
+  if {$lost} {
+    end_trial -undo
+    stage_note "chains kept: the worst setup slack would be [join [lmap value $worst {format %.1f $value}] {, }] ps"
+  } else {
+    end_trial -keep
+    stage_note "$cells cells of idle repair chains removed, worst setup slack [join [lmap value $worst {format %.1f $value}] {, }] ps"
+  }
+}
+
 # Read a global route's overflow summary
 # Edges over the reserve alone are counted apart, because their tracks are still free for the detailed router.
 proc route_overflow {text} {

@@ -7,7 +7,9 @@
 # stay equal until the next reset, which brings back the pair of cycle 3, so a pass covers every run.
 MUTANT30 ?= build/mutant30
 MUTANT30_DEPTH ?= 10
-MUTANT30_RTL = rtl/dsk_pkg.sv $(filter-out rtl/dsk_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MUTANT30_RTL_DIR ?= rtl
+MUTANT30_SLANG ?=
+MUTANT30_RTL = $(MUTANT30_RTL_DIR)/dsk_pkg.sv $(filter-out $(MUTANT30_RTL_DIR)/dsk_pkg.sv,$(sort $(wildcard $(MUTANT30_RTL_DIR)/*.sv)))
 
 .PHONY: mutant30-bmc mutant30-bmc-bad mutant30-bmc-port-bad
 
@@ -21,10 +23,10 @@ define mutant30_bmc
 	@echo "mutant30: $(1) made from $(2)"
 	@printf '%s\n' \
 	  'read_verilog -lib $(abspath tests/cases/mutant30_fakeram.v)' \
-	  'read_slang --top dsk_lane $(abspath $(MUTANT30_RTL))' \
+	  'read_slang --top dsk_lane $(MUTANT30_SLANG) $(abspath $(MUTANT30_RTL))' \
 	  'script $(abspath tests/cases/mutant30_miter_gold.ys)' \
 	  'read_verilog -lib $(abspath tests/cases/mutant30_fakeram.v)' \
-	  'read_slang --top dsk_lane $(abspath $(addprefix $(MUTANT30)/$(1)/,$(MUTANT30_RTL)))' \
+	  'read_slang --top dsk_lane $(MUTANT30_SLANG) $(abspath $(addprefix $(MUTANT30)/$(1)/rtl/,$(notdir $(MUTANT30_RTL))))' \
 	  'script $(abspath tests/cases/mutant30_miter_gate.ys)' > $(MUTANT30)/$(1)/bmc/miter.ys
 	@echo "mutant30: miter of the original and the $(1) lane partition"
 	@cd $(MUTANT30)/$(1)/bmc && yosys -q miter.ys > miter.log 2>&1
@@ -88,3 +90,10 @@ mutant30-dsec-bad:
 	@if grep -q '^Networks are NOT EQUIVALENT' $(MUTANT30)/dsec_port_bad/dsec/dsec.log; then \
 	  echo "mutant30: dsec finds the port mutant different, as it must"; \
 	else echo "mutant30: MISS dsec did not find the port mutant different"; exit 1; fi
+
+# Top mutant 31 of release 1.1 makes the same change in the lane partition of 1.1, whose lock and search RTL neither
+# patch touches, so the same bounded check runs on the twice-patched copy. The reader leaves out the step grace assertion
+# of that copy, whose form it does not take.
+.PHONY: mutant31-bmc
+mutant31-bmc: eco2-rtl
+	@$(MAKE) --no-print-directory mutant30-bmc MUTANT30_RTL_DIR=build/eco2/rtl MUTANT30=build/mutant31 MUTANT30_SLANG=--ignore-assertions
