@@ -39,9 +39,10 @@ switch $level {
 # Free the delay cells, which the bar on weak cells holds back, so that one cell pads a hold miss where buffer chains took three.
 set hold_delay_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 
-# Pad only the ends that miss the hold margin, with nothing more kept in hand at those that meet it, and keep the setup
-# margin of the repairs before it
-set hold_repair_options {-hold_missed_only -setup_margin 10}
+# Pad only the ends that miss the hold margin, with nothing more kept in hand at those that meet it, and keep 25 ps of
+# setup slack on the global routes. With 10 ps the delay cells on the skew partition's hist_rd_req and cfg_* paths
+# left 30.9 ps at sign-off, against 44.6 ps in 1.1.
+set hold_repair_options {-hold_missed_only -setup_margin 25}
 
 # Repair hold once, on the global routes
 # Setup repair there speeds up paths that the hold repair after the tree had padded, and pads others anew.
@@ -52,3 +53,8 @@ set cts_hold_repair 0
 # A trial that moves the worst slack by under 2 ps stays, since the estimate on global routes spreads more than that.
 set idle_chain_slack 150
 set idle_chain_tolerance 2
+
+# Memory clocks
+# The BUFx4 before each SRAM clock pin takes 74 ps at SS with the pin's 25 fF, not 35 ps, so the lane's SRAMs were clocked
+# only 23 ps before the reference register and rd_data kept 21.3 ps at sign-off. Count its real delay.
+set memory_buffer_delay 75
