@@ -105,8 +105,9 @@ pin.
 * A partition output's minimum delay is the receiver's need turned round:
   the arrival before which the receiver's capture register would miss hold,
   through the receiver's port buffer, wire and logic.
-* Each group of ports in the constraints takes the worst bit over the four
-  lane copies and both modes, less a margin of 15 ps.
+* Each bus takes the worst bit over the four lane copies, less a margin of
+  15 ps, and gets a line of its own in the constraints. Both modes gave the
+  same figures, since the clock trees are the same in both.
 
 The margin holds 10 ps for the measurement and 5 ps for the new layout.
 The new layout's clock trees place each copy's mean arrival a few

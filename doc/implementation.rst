@@ -312,6 +312,19 @@ builds of 1.0 and 1.1 keep their settings, constraints and results.
        the margin
      - Setup repair on the global routes undid much of the padding that a
        repair after the tree had put in, and padded other ends anew.
+   * - Repair chains whose paths and driver keep over 150 ps of setup slack
+       taken out on the global routes, in one trial that stays unless the
+       worst slack falls by 2 ps or more
+     - Such a chain shields no late path. The lane lost 65 of them, the skew
+       partition 736 and the top 308, and the worst slack did not move.
+   * - Hold repair keeps 25 ps of setup slack on the global routes
+     - With 10 ps, delay cells on the skew partition's ``hist_rd_req`` and
+       ``cfg_*`` paths left it 30.9 ps of setup at sign-off, against 44.6 ps
+       in 1.1.
+   * - The tree counts the memory clock buffer at its real delay, 75 ps
+     - The ``BUFx4`` before each SRAM clock pin takes 74 ps at SS with the
+       pin's 25 fF, not 35 ps, so the SRAMs were clocked only 23 ps before the
+       registers and ``rd_data`` lost 10 ps against 1.1.
    * - The top's port bands keep their rows only at the pins
      - A band holds only the buffer of each port beside it, so its other rows
        held end cells and taps alone.
@@ -321,7 +334,12 @@ builds of 1.0 and 1.1 keep their settings, constraints and results.
 
 The SRAMs keep the earlier clock of 1.0, 60 ps before the mean of their
 registers, in place of delay cells next to their pins. It meets the 50 ps of
-hold at their inputs and gives the read path the same time again.
+hold at their inputs and gives the read path the same time again. A layout of
+1.2 with the SRAMs on the registers' clock (no advance) shows what it gains:
+the lane partition then ended its global-route repair 72.5 ps short of setup
+on the read loop, with 774 hold cells against 284, and the skew
+partition, whose history SRAMs sit off the read loop, kept its setup and
+needed 1,022 hold cells against 925 (both at global route, same settings).
 
 Spares
 ~~~~~~

@@ -197,7 +197,7 @@ bench-section-check-bad: $(V12_BENCH_DESIGNS)
 
 # Variables that point the own checks at the 1.2 layouts
 V12_CHECK_VARIABLES = LAYOUT_BUILD=$(V12) FLAT_REPORTS=$(V12)/flat SIM_NETLIST_BUILD=$(V12) SCANSIM=$(V12)/scansim XSIM=$(V12)/xsim \
-  TARGETS_SIGNOFF=build/signoff/bowfell_dsk_1v2 TARGETS_MORE=targets-recovery
+  TARGETS_SIGNOFF=build/signoff/bowfell_dsk_1v2 TARGETS_MORE=targets-recovery TARGETS_FLOORPLAN_ARGS=--after-freeze
 
 # Hand-off of release 1.2, read from its build folder as it stands, with the partitions' constraints of 1.2
 .PHONY: handoff-1v2

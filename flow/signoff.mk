@@ -30,8 +30,8 @@ SIGNOFF_READS_bowfell_dsk_eco2 = $(SIGNOFF_READS_dsk_lane_eco2) $(SIGNOFF_READS_
   $(ECO2_TOP)/6_final.gds $(ECO2_TOP_LIBS) $(addprefix $(ECO2_TOP)/,$(ECO2_TOP_KEPT))
 
 # Release 1.2 is laid out in a build folder of its own by a make of its own, so its runs read the whole layout
-SIGNOFF_READS_dsk_lane_1v2 = layout-1v2 $(V12)/designs/dsk_lane_1v2.json eco2-rtl eco2-tb
-SIGNOFF_READS_dsk_skew_1v2 = layout-1v2 $(V12)/designs/dsk_skew_1v2.json eco2-rtl eco2-tb
+SIGNOFF_READS_dsk_lane_1v2 = layout-1v2 build/1v2/designs/dsk_lane_1v2.json eco2-rtl eco2-tb
+SIGNOFF_READS_dsk_skew_1v2 = layout-1v2 build/1v2/designs/dsk_skew_1v2.json eco2-rtl eco2-tb
 SIGNOFF_READS_bowfell_dsk_1v2 = layout-1v2 eco2-rtl eco2-tb
 
 # Runs whose reports a run reads, or which it must follow

@@ -32,10 +32,12 @@ targets-bench:
 	@$(PYTHON) scripts/check_targets.py bench --signoff $(TARGETS_SIGNOFF)
 
 # Floorplan targets of the final layouts
-# The utilization is judged on the placed partitions, the rest on both.
+# The utilization is judged on the placed partitions, the rest on both. A later release on the outline of the freeze
+# passes --after-freeze, since the utilization target holds at the RTL freeze.
+TARGETS_FLOORPLAN_ARGS ?=
 targets-floorplan:
-	@$(PYTHON) scripts/check_floorplan.py --build $(LAYOUT_BUILD) --platform $(LAYOUT_PLATFORM) --stage 4_place
-	@$(PYTHON) scripts/check_floorplan.py --build $(LAYOUT_BUILD) --platform $(LAYOUT_PLATFORM) --stage 6_final
+	@$(PYTHON) scripts/check_floorplan.py --build $(LAYOUT_BUILD) --platform $(LAYOUT_PLATFORM) --stage 4_place $(TARGETS_FLOORPLAN_ARGS)
+	@$(PYTHON) scripts/check_floorplan.py --build $(LAYOUT_BUILD) --platform $(LAYOUT_PLATFORM) --stage 6_final $(TARGETS_FLOORPLAN_ARGS)
 
 # Hold buffers of the placed design and spares of each level, the targets of release 1.2
 targets-recovery:

@@ -405,3 +405,14 @@ judged only once a tree exists. Area is the standard-cell area in um2.
      - 0
      - 20,978
      - :doc:`r15_release11`
+   * - r16
+     - 1190c26
+     - all three, 1.1 layouts of r15
+     - cells and power by class, before the area and power recovery
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 10,956 hold buffers placed
+     - :doc:`r16_before`

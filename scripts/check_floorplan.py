@@ -287,7 +287,7 @@ def bus_bit(name):
 # Fill and decap cells are left out, so that the figure is the same before and after the rows are filled.
 # The targets hold for the placed partition, the frozen netlist with its scan flops and placement repair.
 # The clock tree and hold repair add area after that, so the final figure is printed and not judged.
-def check_utilization(report, level, design, masters, sites, stage):
+def check_utilization(report, level, design, masters, sites, stage, after_freeze=False):
     core = core_box(design, sites)
     if core is None:
         report.judge(level, "utilization", False, "no rows in the DEF")
@@ -319,6 +319,10 @@ def check_utilization(report, level, design, masters, sites, stage):
               f"{spacers} fill and decap cells")
     if stage != "4_place":
         print(f"note {level} utilization at {stage}: {detail}, not judged", flush=True)
+        return
+    if after_freeze:
+        print(f"note {level} utilization at {stage}: {detail}, not judged: the netlist is a later release's on the "
+              f"outline of the freeze, and the target of {100 * target:.0f}% holds at the freeze", flush=True)
         return
     report.judge(level, "utilization", abs(share - target) <= UTILIZATION_TOLERANCE + 1e-9,
                  f"{detail}, target {100 * target:.0f}% within {100 * UTILIZATION_TOLERANCE:.1f} points")
@@ -752,6 +756,8 @@ def main():
                         help="stage of the layouts to check: the placed ones or the final ones")
     parser.add_argument("--def", dest="def_path", help="DEF to check in place of the level's own at that stage")
     parser.add_argument("--settings", help="settings in place of the level's own")
+    parser.add_argument("--after-freeze", action="store_true",
+                        help="the layout holds a netlist later than the RTL freeze, so utilization is noted, not judged")
     args = parser.parse_args()
     levels = args.level or list(LEVELS)
     if (args.def_path or args.settings) and len(levels) != 1:
@@ -786,7 +792,7 @@ def main():
                 report.judge(level, "partition views", False, f"cannot read: {error}")
         print(f"floorplan check: {level} from {def_path} and {settings_path}", flush=True)
         if level in UTILIZATION:
-            check_utilization(report, level, design, masters, sites, args.stage)
+            check_utilization(report, level, design, masters, sites, args.stage, args.after_freeze)
         check_keepouts(report, level, design, masters, settings)
         check_taps(report, level, design, masters)
         check_pin_sides(report, level, design)
