@@ -54,7 +54,7 @@ SIGNOFF_OWN_ECO2 := $(SIGNOFF_OWN_ECO)
 # and cell classes, and the rebuild of 1.0 and 1.1
 SIGNOFF_OWN_1V2 := flat-timing targets-check scan-shift-sim reset-xsim-netlist
 SIGNOFF_OWN_1V2_MORE := equiv-1v2 equiv-1v2-bad budgets-check budgets-bad bench-section-check bench-section-check-bad \
-  targets-recovery-bad cell-classes rebuild-check rebuild-check-bad
+  targets-recovery-bad cell-classes-1v2 rebuild-check rebuild-check-bad
 
 .PHONY: signoff signoff-earlier signoff-products signoff-runs signoff-own signoff-own-eco signoff-own-eco2 signoff-own-1v2 \
   signoff-own-1v2-more signoff-summary signoff-release signoff-release-eco2 \
