@@ -416,3 +416,37 @@ judged only once a tree exists. Area is the standard-cell area in um2.
      - 
      - 10,956 hold buffers placed
      - :doc:`r16_before`
+   * - r17
+     - 1bf5673
+     - ``dsk_lane_1v2``
+     - one ``make signoff`` from a clean clone, SIGNOFF PASS
+     - +38.0
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 16,186
+     - :doc:`r17_release12`
+   * - r17
+     - 1bf5673
+     - ``dsk_skew_1v2``
+     - one ``make signoff`` from a clean clone, SIGNOFF PASS
+     - +37.8
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 33,984
+     - :doc:`r17_release12`
+   * - r17
+     - 1bf5673
+     - ``bowfell_dsk_1v2``
+     - one ``make signoff`` from a clean clone, SIGNOFF PASS; 13 of 14 own
+       checks passed
+     - +93.4
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 17,582
+     - :doc:`r17_release12`

@@ -16,6 +16,41 @@ bowfell_dsk,setup_slack_ns,0.082972
 bowfell_dsk,synth_cells,9963
 bowfell_dsk,timed_endpoints,18506
 bowfell_dsk,wire_length_um,125062
+bowfell_dsk_1v2,bench_counters_cycles,467877
+bowfell_dsk_1v2,bench_counters_lane_errors_past_255,16
+bowfell_dsk_1v2,bench_counters_lock_losses_past_255,0
+bowfell_dsk_1v2,bench_counters_markers_past_255,8
+bowfell_dsk_1v2,bench_counters_misses_past_255,8
+bowfell_dsk_1v2,bench_cycles,5681
+bowfell_dsk_1v2,bench_latency_cycles,12
+bowfell_dsk_1v2,bench_no_fit_fires,0
+bowfell_dsk_1v2,bench_no_fit_grace_markers,7
+bowfell_dsk_1v2,bench_no_fit_losses,0
+bowfell_dsk_1v2,bench_no_fit_misphase,0
+bowfell_dsk_1v2,bench_no_fit_model_losses,0
+bowfell_dsk_1v2,bench_no_fit_rounds_to_settle,5
+bowfell_dsk_1v2,bench_no_fit_valid_falls,0
+bowfell_dsk_1v2,bench_output_gaps,0
+bowfell_dsk_1v2,bench_output_gbps,425
+bowfell_dsk_1v2,bench_parity_errors_clean,0
+bowfell_dsk_1v2,bench_parity_errors_counted,64
+bowfell_dsk_1v2,bench_parity_errors_injected,64
+bowfell_dsk_1v2,bench_parity_latency_cycles,12
+bowfell_dsk_1v2,bench_parity_output_gaps,0
+bowfell_dsk_1v2,bench_parity_output_gbps,425
+bowfell_dsk_1v2,cell_area_um2,2212.82
+bowfell_dsk_1v2,core_area_um2,67053.4
+bowfell_dsk_1v2,die_area_um2,68912.5
+bowfell_dsk_1v2,excepted_endpoints,316
+bowfell_dsk_1v2,exceptions,20
+bowfell_dsk_1v2,hold_slack_ns,0.008369
+bowfell_dsk_1v2,max_delays_ns,0.941
+bowfell_dsk_1v2,period_ns,0.941
+bowfell_dsk_1v2,power_mw,124.474
+bowfell_dsk_1v2,setup_slack_ns,0.093358
+bowfell_dsk_1v2,synth_cells,9963
+bowfell_dsk_1v2,timed_endpoints,18506
+bowfell_dsk_1v2,wire_length_um,129860
 bowfell_dsk_eco,bench_cycles,5681
 bowfell_dsk_eco,bench_latency_cycles,12
 bowfell_dsk_eco,bench_output_gaps,0
@@ -90,6 +125,40 @@ dsk_lane,setup_slack_ns,0.039892
 dsk_lane,synth_cells,12009
 dsk_lane,timed_endpoints,13424
 dsk_lane,wire_length_um,94488.4
+dsk_lane_1v2,bench_counters_cycles,467877
+dsk_lane_1v2,bench_counters_lane_errors_past_255,16
+dsk_lane_1v2,bench_counters_lock_losses_past_255,0
+dsk_lane_1v2,bench_counters_markers_past_255,8
+dsk_lane_1v2,bench_counters_misses_past_255,8
+dsk_lane_1v2,bench_cycles,5681
+dsk_lane_1v2,bench_latency_cycles,12
+dsk_lane_1v2,bench_no_fit_fires,0
+dsk_lane_1v2,bench_no_fit_grace_markers,7
+dsk_lane_1v2,bench_no_fit_losses,0
+dsk_lane_1v2,bench_no_fit_misphase,0
+dsk_lane_1v2,bench_no_fit_model_losses,0
+dsk_lane_1v2,bench_no_fit_rounds_to_settle,5
+dsk_lane_1v2,bench_no_fit_valid_falls,0
+dsk_lane_1v2,bench_output_gaps,0
+dsk_lane_1v2,bench_output_gbps,425
+dsk_lane_1v2,bench_parity_errors_clean,0
+dsk_lane_1v2,bench_parity_errors_counted,64
+dsk_lane_1v2,bench_parity_errors_injected,64
+dsk_lane_1v2,bench_parity_latency_cycles,12
+dsk_lane_1v2,bench_parity_output_gaps,0
+dsk_lane_1v2,bench_parity_output_gbps,425
+dsk_lane_1v2,cell_area_um2,2349.01
+dsk_lane_1v2,core_area_um2,9400.48
+dsk_lane_1v2,die_area_um2,9629.8
+dsk_lane_1v2,excepted_endpoints,0
+dsk_lane_1v2,exceptions,4
+dsk_lane_1v2,hold_slack_ns,0.007516
+dsk_lane_1v2,period_ns,0.941
+dsk_lane_1v2,power_mw,25.4958
+dsk_lane_1v2,setup_slack_ns,0.037952
+dsk_lane_1v2,synth_cells,12802
+dsk_lane_1v2,timed_endpoints,13476
+dsk_lane_1v2,wire_length_um,99017.8
 dsk_lane_eco,bench_cycles,5681
 dsk_lane_eco,bench_latency_cycles,12
 dsk_lane_eco,bench_output_gaps,0
@@ -162,3 +231,37 @@ dsk_skew,setup_slack_ns,0.044557
 dsk_skew,synth_cells,24816
 dsk_skew,timed_endpoints,30884
 dsk_skew,wire_length_um,364614
+dsk_skew_1v2,bench_counters_cycles,467877
+dsk_skew_1v2,bench_counters_lane_errors_past_255,16
+dsk_skew_1v2,bench_counters_lock_losses_past_255,0
+dsk_skew_1v2,bench_counters_markers_past_255,8
+dsk_skew_1v2,bench_counters_misses_past_255,8
+dsk_skew_1v2,bench_cycles,5681
+dsk_skew_1v2,bench_latency_cycles,12
+dsk_skew_1v2,bench_no_fit_fires,0
+dsk_skew_1v2,bench_no_fit_grace_markers,7
+dsk_skew_1v2,bench_no_fit_losses,0
+dsk_skew_1v2,bench_no_fit_misphase,0
+dsk_skew_1v2,bench_no_fit_model_losses,0
+dsk_skew_1v2,bench_no_fit_rounds_to_settle,5
+dsk_skew_1v2,bench_no_fit_valid_falls,0
+dsk_skew_1v2,bench_output_gaps,0
+dsk_skew_1v2,bench_output_gbps,425
+dsk_skew_1v2,bench_parity_errors_clean,0
+dsk_skew_1v2,bench_parity_errors_counted,64
+dsk_skew_1v2,bench_parity_errors_injected,64
+dsk_skew_1v2,bench_parity_latency_cycles,12
+dsk_skew_1v2,bench_parity_output_gaps,0
+dsk_skew_1v2,bench_parity_output_gbps,425
+dsk_skew_1v2,cell_area_um2,5131.07
+dsk_skew_1v2,core_area_um2,16252.9
+dsk_skew_1v2,die_area_um2,16628.2
+dsk_skew_1v2,excepted_endpoints,0
+dsk_skew_1v2,exceptions,4
+dsk_skew_1v2,hold_slack_ns,0.005619
+dsk_skew_1v2,period_ns,0.941
+dsk_skew_1v2,power_mw,20.5559
+dsk_skew_1v2,setup_slack_ns,0.037773
+dsk_skew_1v2,synth_cells,24816
+dsk_skew_1v2,timed_endpoints,30884
+dsk_skew_1v2,wire_length_um,357080

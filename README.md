@@ -13,11 +13,14 @@ Release 1.0 adds a parity bit to every FIFO entry as an engineering change
 lane partition of 1.0: step grace, which keeps a lane at the place that fits
 no realign offset locked, and the event of a marker that fails the misphase
 check held back; it also stitches the parity flops into the scan chains.
+Release 1.2 lays the three levels out again from the RTL of 1.1, with the
+same function, outline and pins: minimum port budgets measured on the 1.1
+layouts, delay cells for hold, fewer repair and row-end cells, and spare
+cells at every level.
 
-![Top-level layout of release 1.1, with the step-grace ECO in its four lane partitions](doc/images/bowfell_dsk_eco2.png)
+![Top-level layout of release 1.2](doc/images/bowfell_dsk_1v2.png)
 
-**Status: releases 1.0 and 1.1 signed off. One `make signoff` from a clean clone of commit fb747e2 gave SIGNOFF PASS on all seven configurations, and every own check passed (run r15: 24 of 24).** Then `make signoff-release-eco2` in the same clone ran `signoff run --release` on the two configurations of 1.1: SIGNOFF PASS on both, `record` included. The RTL is
-the frozen RTL of commit 6c448a0 (the freeze of 76260cd and one change for
+**Status: releases 1.0 and 1.1 signed off (run r15, commit fb747e2). Release 1.2 is not yet signed off as a whole.** One `make signoff` from a clean clone of commit 1bf5673 gave SIGNOFF PASS on the three configurations of 1.2, and 13 of its 14 own checks passed (run r17). The failing own check, `cell-classes`, failed on a fault of its make target, which also asked for the power tables of release 1.1; commit a04c065 mends it. Then `make signoff-release` ran on the three configurations of 1.2 in the same clone (see [r17](runs/r17_release12.rst)). A whole clean `make signoff` of the mended commit is still to be run. The RTL is the frozen RTL of commit 6c448a0 (the freeze of 76260cd and one change for
 design review DR-21 and DR-22, see the implementation plan), with the
 parity patch (`eco/rtl.patch`, release 1.0) and the step-grace patch
 (`eco/rtl2.patch`, release 1.1) applied to copies by make. Open items,
@@ -26,40 +29,72 @@ see [runs](runs/index.rst).
 
 ## Targets and results
 
-Figures come from run r15 (a clean clone of commit fb747e2; see
-[r15](runs/r15_release11.rst)) unless the source says otherwise. Its base
-and 1.0 layouts and recorded figures are byte for byte those of run r13
-([r13](runs/r13_release.rst)); r11 and r12 give the before and after of the
-parity ECO ([r11](runs/r11_closure.rst), [r12](runs/r12_eco.rst)) and r14
-the before of step grace ([r14](runs/r14_no_fit_before.rst)). Commits after
-fb747e2 change only documents, run records, the pending list, the layout
-picture of the 1.1 top, the order of the CI steps and `runs/signoff.csv`,
-which gains the rows that r15 recorded for the 1.1 configurations.
+Figures of the base, 1.0 and 1.1 come from run r15 (a clean clone of commit
+fb747e2; see [r15](runs/r15_release11.rst)) unless the source says
+otherwise, and those of 1.2 from run r17 (a clean clone of commit 1bf5673;
+see [r17](runs/r17_release12.rst)). r17 rebuilt the base, 1.0 and 1.1 byte
+for byte as r15 had built them (`rebuild-check`). r11 and r12 give the
+before and after of the parity ECO ([r11](runs/r11_closure.rst),
+[r12](runs/r12_eco.rst)), r14 the before of step grace
+([r14](runs/r14_no_fit_before.rst)) and r16 the before of release 1.2
+([r16](runs/r16_before.rst)). Commits after 1bf5673 change the `cell-classes`
+own check, CI's package list, documents, run records and `runs/signoff.csv`,
+which gains the rows that r17 recorded for the 1.2 configurations.
 
-| Target (specification) | Bound | Base | Release 1.0 (parity ECO) | Release 1.1 (step grace) | Run |
-|---|---|---|---|---|---|
-| Block clock, setup at SS | 941 ps, 5% OCV, 28 ps uncertainty | lane +39.9 ps, skew +44.6 ps, top +83.0 ps | lane +33.6 ps, top +83.0 ps | lane +31.6 ps, top +45.8 ps | sign-off r15 |
-| Hold at FF | 8 ps uncertainty, 0 ps or more | lane +10.4 ps, skew +5.2 ps, top +8.5 ps | lane +13.6 ps, top +8.5 ps | lane +13.6 ps, top +8.5 ps | sign-off r15 |
-| Flat timing across the levels | SS and FF, both modes | SS setup +35.5, SS hold +26.2, FF hold +8.9, FF setup +235.7 ps | +34.5, +26.2, +8.9, +235.1 ps | +25.1, +26.2, +8.6, +234.2 ps | `flat-timing`, r15 |
-| Latency, west pin to east pin | 13 cycles at most | 12 cycles | 12 cycles | 12 cycles | bench, r15 |
-| Output rate | 425 Gb/s, no gaps | 425 Gb/s, 0 gaps | 425 Gb/s, 0 gaps | 425 Gb/s, 0 gaps | bench, r15 |
-| Parity: injected FIFO bit errors | each counted once, none on clean traffic | | 64 of 64, 0 clean | 64 of 64, 0 clean | bench, r15 |
-| Lane at the place that fits no realign offset (`no_fit_place`) | no loss, relock, firing or fall of `dsk_valid` after the first lock | | 12 losses, 12 relocks, 3 firings (erratum) | 0, 0, 0, 0; 7 markers in step grace | r14 (1.0), bench r15 (1.1) |
-| Outline | about 1.4 times taller than wide | 225.07 x 306.18 um, 1.360 | the same | the same | floorplan check, r15 |
-| Die area at RTL freeze (locked goals) | within 1% | lane 9,629.8, skew 16,628.2, top 68,912.5 um2 | the same | the same | sign-off, r15 |
-| Utilization at RTL freeze | lane 53%, skew 48% | lane 53.09%, skew 48.22% (placed) | | | floorplan check, r15 |
-| Channels between partitions | 12 um at most | 10.80 to 11.66 um | the same | the same | floorplan check, r15 |
-| SLVT share at each level | 28% at most | lane 5.95%, skew 8.78%, top 8.42% | lane 5.87% | lane 7.69% | `targets-check`, r15 |
-| Static IR drop, each level's share | 1.5% | lane 0.39%, skew 0.31%, top 1.18% | lane 0.41%, top 1.19% | lane 0.42%, top 1.20% | sign-off, r15 |
-| Static IR drop, levels added | 3% per rail, also at FF | 1.62% at most | 1.62% at most | 1.62% at most | `targets-check`, r15 |
-| Coverage | 90% of lines and branches | top 99.8% / 99.5%; skew 100% / 100%; lane 100% / 99.0% | lane 100% / 99.0%, top 99.8% / 99.5% | lane 100% / 99.1%, top 99.8% / 99.6% | sign-off, r15 |
-| Mutants caught | 26 of 30 | lane 30, skew 29, top 28 of 30 | lane 29, top 28 of 30 | lane 29, top 28 of 30 | sign-off, r15 |
-| Routing layers | M5 lane, M6 skew, M7 top | as specified | as specified | as specified | sign-off routing, r15 |
-| Cells, synthesis | plan 19,000 / 22,000 / 11,000, corrected to the measured size | 12,009 / 24,816 / 9,963 | lane 12,423 | lane 12,802 | synthesis, r15 |
-| Cells, routed without fill | | 16,091 / 38,914 / 20,978 | lane 16,378 | lane 16,915 | `make cell-classes` (r13), targets-check (r15) |
-| Scan chains of a lane partition | every flop in a chain | 756 / 757 / 757 / 757 | 9 flops in no chain | 756 / 757 / 758 / 765, all 23 chains flushed | `scan-shift-sim`, r15 |
+| Target (specification) | Bound | Base | Release 1.0 (parity ECO) | Release 1.1 (step grace) | Release 1.2 (laid out again) | Run |
+|---|---|---|---|---|---|---|
+| Block clock, setup at SS | 941 ps, 5% OCV, 28 ps uncertainty | lane +39.9 ps, skew +44.6 ps, top +83.0 ps | lane +33.6 ps, top +83.0 ps | lane +31.6 ps, top +45.8 ps | lane +38.0 ps, skew +37.8 ps, top +93.4 ps | sign-off r15; r17 (1.2) |
+| Hold at FF | 8 ps uncertainty, 0 ps or more | lane +10.4 ps, skew +5.2 ps, top +8.5 ps | lane +13.6 ps, top +8.5 ps | lane +13.6 ps, top +8.5 ps | lane +7.5 ps, skew +5.6 ps, top +8.4 ps | sign-off r15; r17 (1.2) |
+| Flat timing across the levels | SS and FF, both modes | SS setup +35.5, SS hold +26.2, FF hold +8.9, FF setup +235.7 ps | +34.5, +26.2, +8.9, +235.1 ps | +25.1, +26.2, +8.6, +234.2 ps | +31.4, +24.7, +7.9, +260.9 ps | `flat-timing`, r15; r17 (1.2) |
+| Latency, west pin to east pin | 13 cycles at most | 12 cycles | 12 cycles | 12 cycles | 12 cycles | bench, r15; r17 (1.2) |
+| Output rate | 425 Gb/s, no gaps | 425 Gb/s, 0 gaps | 425 Gb/s, 0 gaps | 425 Gb/s, 0 gaps | 425 Gb/s, 0 gaps | bench, r15; r17 (1.2) |
+| Parity: injected FIFO bit errors | each counted once, none on clean traffic | | 64 of 64, 0 clean | 64 of 64, 0 clean | 64 of 64, 0 clean | bench, r15; r17 (1.2) |
+| Lane at the place that fits no realign offset (`no_fit_place`) | no loss, relock, firing or fall of `dsk_valid` after the first lock | | 12 losses, 12 relocks, 3 firings (erratum) | 0, 0, 0, 0; 7 markers in step grace | 0, 0, 0, 0; 7 markers in step grace | r14 (1.0), bench r15 (1.1); r17 (1.2) |
+| Outline | about 1.4 times taller than wide | 225.07 x 306.18 um, 1.360 | the same | the same | the same | floorplan check, r15; r17 (1.2) |
+| Die area at RTL freeze (locked goals) | within 1% | lane 9,629.8, skew 16,628.2, top 68,912.5 um2 | the same | the same | the same | sign-off, r15; r17 (1.2) |
+| Utilization at RTL freeze | lane 53%, skew 48% | lane 53.09%, skew 48.22% (placed) | | | not judged: lane 54.58%, skew 48.45% placed, with the 1.1 netlist and spares | floorplan check, r15; r17 (1.2) |
+| Channels between partitions | 12 um at most | 10.80 to 11.66 um | the same | the same | the same | floorplan check, r15; r17 (1.2) |
+| SLVT share at each level | 28% at most | lane 5.95%, skew 8.78%, top 8.42% | lane 5.87% | lane 7.69% | lane 4.58%, skew 10.37%, top 8.53% | `targets-check`, r15; r17 (1.2) |
+| Static IR drop, each level's share | 1.5% | lane 0.39%, skew 0.31%, top 1.18% | lane 0.41%, top 1.19% | lane 0.42%, top 1.20% | lane 0.38%, skew 0.28%, top 1.18% | sign-off, r15; r17 (1.2) |
+| Static IR drop, levels added | 3% per rail, also at FF | 1.62% at most | 1.62% at most | 1.62% at most | 1.86% at most | `targets-check`, r15; r17 (1.2) |
+| Coverage | 90% of lines and branches | top 99.8% / 99.5%; skew 100% / 100%; lane 100% / 99.0% | lane 100% / 99.0%, top 99.8% / 99.5% | lane 100% / 99.1%, top 99.8% / 99.6% | lane 100% / 99.1%, skew 100% / 100%, top 99.8% / 99.6% | sign-off, r15; r17 (1.2) |
+| Mutants caught | 26 of 30 | lane 30, skew 29, top 28 of 30 | lane 29, top 28 of 30 | lane 29, top 28 of 30 | lane 29, skew 29, top 28 of 30 | sign-off, r15; r17 (1.2) |
+| Routing layers | M5 lane, M6 skew, M7 top | as specified | as specified | as specified | as specified | sign-off routing, r15; r17 (1.2) |
+| Cells, synthesis | plan 19,000 / 22,000 / 11,000, corrected to the measured size | 12,009 / 24,816 / 9,963 | lane 12,423 | lane 12,802 | the netlists of 1.1 | synthesis, r15; r17 (1.2) |
+| Cells, routed without fill | | 16,091 / 38,914 / 20,978 | lane 16,378 | lane 16,915 | 16,186 / 33,984 / 17,582 | `make cell-classes` (r13), targets-check (r15); r17 (1.2) |
+| Scan chains of a lane partition | every flop in a chain | 756 / 757 / 757 / 757 | 9 flops in no chain | 756 / 757 / 758 / 765, all 23 chains flushed | 759 / 759 / 759 / 759, all 23 chains flushed | `scan-shift-sim`, r15; r17 (1.2) |
+| Hold buffers in the placed design, four lane copies counted | 3,650 at most (1.2) | | | 10,956 (r16) | 2,297 | `targets-check`, r17 |
+| Top power at the sign-off workload | 125.4 mW at most (1.2) | | | 126.44 mW | 124.47 mW | sign-off goal, r17 |
+| Spare cells | about 1% of each level's cells (1.2) | | | lane 9 | lane 156, skew 273, top 104 | `targets-check`, r17 |
 
 ## Closed and open
+
+Closed in release 1.2 (run r17 unless named):
+
+* The before of the job, run r16: `make cell-classes` counts each level's
+  cells and sign-off power by class, places the hold buffers and traces them
+  to the ports and registers they serve, and sorts the repair cells by path
+  group; fourteen bad inputs fail it.
+* Minimum port budgets measured on the 1.1 layouts at FF and written by a
+  committed generator (`scripts/min_budgets.py`) that fails on four bad
+  inputs in CI; the budgets document gains the minimum side of its Method.
+* The three levels laid out again on the outline, pins and macro places of
+  1.1: 2,297 hold buffers in the placed design against 10,956 and the
+  target of 3,650, repair cells 899 / 3,183 / 1,688 against 926 / 3,753 /
+  1,973, 4,411 row ends and taps at the top against 6,881, and spare groups
+  at every level (156, 273 and 104 cells). The top draws 124.47 mW against
+  126.44 and the goal of 125.4.
+* Every setup and hold figure of each level and flat within 10 ps of 1.1's
+  or better; SIGNOFF PASS on `dsk_lane_1v2`, `dsk_skew_1v2` and
+  `bowfell_dsk_1v2`, with the locked bench of 1.1 and its goals.
+* The synthesized and routed netlists of every 1.2 level proved equal to the
+  RTL of 1.1, and a changed gate found different in each (`equiv-1v2`).
+* The builds of 1.0 and 1.1 equal to r15's byte for byte (`rebuild-check`).
+* Top mutant 31 of 1.1 cannot change an output: `make mutant31-bmc` passes
+  to depth 10, which covers every run from a reset (Runs, r17).
+* CI adds the budget generator's bad inputs and the bench-section check:
+  21 passed on a clean clone of commit 5baf502 with an empty HOME, in
+  1,468 s beside a sign-off run (1,039 s alone for 17 steps at 1.1).
 
 Closed in release 1.1 (run r15 unless named):
 
@@ -103,7 +138,14 @@ none on clean traffic), the ordered `make signoff`, the top's hold buffers,
 and one whole sign-off with the release bars (run r13); see the release
 notes of 1.0.
 
-Open (rows in `signoff/pending`; none of them fails a sign-off check):
+Open (rows in `signoff/pending` unless named; none of them fails a sign-off check):
+
+* Release 1.2 as a whole: run r17 passed 13 of 14 own checks; `cell-classes`
+  failed on a fault of its make target, mended in commit a04c065, and a clean
+  `make signoff` of the mended commit is still to be run.
+* The utilization targets of 53% and 48% hold at the RTL freeze; the 1.2
+  lane, with the 1.1 netlist and its spares on the freeze outline, places at
+  54.58%, noted and not judged.
 
 * `no-fit-group-after-step`: step grace does not cure the form in which the
   rest of a group lies just after the step and its earliest lane is at the
@@ -149,7 +191,9 @@ level's modules), the four-state reset simulation and its bad input,
 synthesis of every level, placement of the lane partition with its checks
 and equivalence, early sign-off of every level, the floorplan check, and the
 run `no_fit_place` of the 1.1 bench on the RTL of 1.0, where it must fail,
-and of 1.1, and ends with a line `N passed, N failed`. Independent steps
+and of 1.1, the minimum budgets of 1.2 against their measured arrivals and
+the bench section of the 1.2 design descriptions, each with its bad input,
+and ends with a line `N passed, N failed`. Independent steps
 run side by side on at most 14 pinned threads (`scripts/ci_steps.sh`);
 steps that write the same build files follow one another.
 
@@ -162,27 +206,33 @@ steps that write the same build files follow one another.
 | `make eco2-rtl`, `make eco2-dsk_lane`, `make eco2-top` | release 1.1: the step-grace patch on the copy with the parity patch, the ECO on the routed lane partition of 1.0 with its parity flops stitched into the chains, the top with the changed lanes |
 | `make eco2-tb`, `make eco2-bench`, `make no-fit-place`, `make no-fit-place-1v0` | the bench of 1.1 (`eco/tb2.patch`), all its runs on the 1.1 RTL, and the run `no_fit_place` on the RTL of 1.1 and, where it must fail, of 1.0 |
 | `make handoff`, `make handoff-eco`, `make handoff-eco2` | the hand-off views of the base, of release 1.0 and of release 1.1 in `build/handoff`, `build/handoff_eco` and `build/handoff_eco2` |
-| `make signoff` | every level and both ECOs to GDS, the whole sign-off of the seven configurations in order, the own checks on the base, 1.0 and 1.1 layouts, and a summary |
-| `make signoff-release`, `make signoff-release-eco2` | after `make signoff`, every configuration (or the two of 1.1) again with `signoff run --release` in the same order, and a summary of the verdicts in `build/signoff_release_logs` |
+| `make budget-arrivals`, `make budgets` | release 1.2: the partition pins' earliest arrivals and receivers' needs on the 1.1 layouts at FF (committed in `constraints/1v2`), and the minimum budgets written from them |
+| `make layout-1v2`, `make handoff-1v2` | release 1.2: the three levels laid out again in `build/1v2` from the 1.1 netlists, and their hand-off views in `build/handoff_1v2` |
+| `make signoff` | release 1.2: every layout product, those of 1.0 and 1.1 too, the sign-off of its three configurations, its own checks with the rebuild check of 1.0 and 1.1, and a summary |
+| `make signoff-earlier` | the whole sign-off of the seven configurations of the base, 1.0 and 1.1 and their own checks, logs in `build/signoff_logs_earlier` |
+| `make signoff-release`, `make signoff-release-eco2` | after `make signoff`, the 1.2 configurations again with `signoff run --release`, or after `make signoff-earlier` the two of 1.1, and a summary of the verdicts |
+| `make cell-classes` | each routed level's cells and sign-off power by class, hold buffers by place and path, and repair cells by path group, for 1.1 and 1.2 |
 | `make ci` | the CI checks |
 | `make model` | the protocol models (outside CI) |
 
-`make signoff` builds every layout product first, then runs the
-configurations two at a time, each once the runs whose reports it reads have
-ended: `dsk_lane` and `dsk_skew`, then `bowfell_dsk` and `dsk_lane_eco`,
-then `bowfell_dsk_eco`, `dsk_lane_eco2` and `bowfell_dsk_eco2`, each with
-`--record`, and no target writes a GDS, DEF or view after the run that
-judges it. It ends with the project's own checks,
-for what the sign-off command does not measure: flat timing across the
-levels (`flat-timing`), the SLVT share, IR-drop sums at SS and FF, bench
-figures and floorplan targets (`targets-check`), the scan shift simulation
-through all 23 chains (`scan-shift-sim`) and the four-state reset simulation
-(`reset-xsim`, `reset-xsim-netlist`), on the base layouts and on those of
-releases 1.0 and 1.1.
-Each own check has a `-bad` target that runs it on a bad input from
-`tests/cases` and passes only when the check fails there. The summary in
-`build/signoff_logs/summary.txt` fails unless every configuration gives
-SIGNOFF PASS and every own check passes.
+`make signoff` builds every layout product first, those of the base, 1.0
+and 1.1 too, then runs `dsk_lane_1v2` and `dsk_skew_1v2` side by side and
+`bowfell_dsk_1v2` after them, each with `--record`, and no target writes a
+GDS, DEF or view after the run that judges it. It ends with the project's
+own checks, for what the sign-off command does not measure. On the 1.2
+layouts these are flat timing across the levels (`flat-timing`), the SLVT
+share, IR-drop sums at SS and FF, bench figures, floorplan targets and the
+hold-buffer and spare targets (`targets-check`), the scan shift simulation
+through all 23 chains (`scan-shift-sim`) and the four-state reset
+simulation of the netlists (`reset-xsim-netlist`). For the release they are
+the equivalence of every 1.2 netlist with the 1.1 RTL (`equiv-1v2`), the
+minimum budgets (`budgets-check`), the bench section (`bench-section-check`),
+the cell classes, and `rebuild-check`, which finds the 21 netlists and DEFs
+of 1.0 and 1.1 equal byte for byte to those of run r15. Each own check has a
+`-bad` target that runs it on a bad input and passes only when the check
+fails there. The summary in `build/signoff_logs/summary.txt` fails unless
+every configuration gives SIGNOFF PASS and every own check passes.
+`make signoff-earlier` keeps the whole sign-off of 1.0 and 1.1 as it was.
 
 `build/` is a plain folder that make creates. Everything in it rebuilds from
 the committed files.
@@ -193,7 +243,7 @@ the committed files.
 * [Implementation plan](doc/implementation.rst), with the RTL freeze and the
   measured size, and [partition budgets](doc/budgets.rst)
 * [Integration notes](doc/integration.rst)
-* [Release notes 1.0](doc/release_notes.rst) and [1.1](doc/release_notes_1_1.rst)
+* [Release notes 1.0](doc/release_notes.rst), [1.1](doc/release_notes_1_1.rst) and [1.2](doc/release_notes_1_2.rst)
 * [Design review](doc/design_review.rst)
 * [Testbench guide](tb/README.rst) and [protocol models](model/murphi/README.rst)
 * [The parity and step-grace ECOs](eco/README.rst)
