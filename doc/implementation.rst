@@ -315,8 +315,9 @@ builds of 1.0 and 1.1 keep their settings, constraints and results.
    * - Repair chains whose paths and driver keep over 150 ps of setup slack
        taken out on the global routes, in one trial that stays unless the
        worst slack falls by 2 ps or more
-     - Such a chain shields no late path. The lane lost 65 of them, the skew
-       partition 736 and the top 308, and the worst slack did not move.
+     - Such a chain shields no late path. Their cells came out, 65 in the lane,
+       736 in the skew partition and 308 at the top, and the worst slack did
+       not move.
    * - Hold repair keeps 25 ps of setup slack on the global routes
      - With 10 ps, delay cells on the skew partition's ``hist_rd_req`` and
        ``cfg_*`` paths left it 30.9 ps of setup at sign-off, against 44.6 ps
@@ -389,6 +390,8 @@ synthesized cells.
      - 8
      - 104 (1.04% of 9,963)
 
-The gates are kept from every repair, and their tie nets too, so that no
-repair gives each input a tie cell of its own. The flops are left to the
-tools, and no chain takes them, so a change that uses one stitches it in.
+Every input of a group, the flops' clock pins too, hangs on the group's tie
+cell. The gates and the tie nets are kept from every repair, so that no
+repair gives each input a tie cell of its own. No scan chain takes the spare
+flops, so a change that uses one stitches it in, and the floorplan check
+leaves them out of its scan coverage.
