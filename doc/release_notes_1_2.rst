@@ -17,8 +17,8 @@ commit 1bf5673 gave SIGNOFF PASS on the three configurations of 1.2,
 ``dsk_lane_1v2``, ``dsk_skew_1v2`` and ``bowfell_dsk_1v2``, and 13 of its 14
 own checks passed (run r17). The own check ``cell-classes`` failed on a fault
 of its make target, which also asked for the power tables of release 1.1;
-commit a04c065 mends the target. ``make signoff-release`` on the three configurations followed in the same
-clone (Runs, r17). The configurations of 1.2
+commit a04c065 mends the target. ``make signoff-release`` on the three configurations in the same clone
+gave SIGNOFF PASS on all three with the release bars, ``record`` included (Runs, r17), and ``make handoff-1v2`` built its 39 files. The configurations of 1.2
 include the same locked limits, run the locked bench of 1.1 with its twelve
 runs and goals, and add a goal of at most 125.4 mW on the top's power.
 

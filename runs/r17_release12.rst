@@ -29,16 +29,26 @@ the report of 1.1 as well, whose power tables come from the earlier
 releases' sign-off runs, which ``make signoff`` no longer runs, and it
 stopped on nine missing files of 1.1. That is a fault of the make target,
 not of the layouts. Commit a04c065 makes the own check ``cell-classes-1v2``.
-The mended check is run in the same clone once the release pass below has
-ended, since each release run empties the sign-off folder whose power table
-the check reads.
+The mended check ran in the same clone after the release pass below, since
+each release run empties the sign-off folder whose power table the check
+reads; it read the release runs' tables, of the same layouts and workload,
+and passed (exit 0): 2,297 hold buffers, the lane's, skew partition's and top's power summed by class to sign-off's figures.
 
 ``rebuild-check`` found the 21 netlists and DEFs of the base, 1.0 and 1.1
 equal byte for byte to those of run r15, and ``rebuild-check-bad`` saw it
 fail on a DEF with one cell moved.
 
-``make signoff-release`` on the three configurations of 1.2 followed in the
-same clone.
+``make signoff-release`` then ran the three configurations of 1.2 again with
+``--release`` in the same clone, ``record`` included against the rows this
+run had written:
+
+::
+
+    SIGNOFF PASS dsk_lane_1v2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (2,002 s)
+    SIGNOFF PASS dsk_skew_1v2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (2,375 s)
+    SIGNOFF PASS bowfell_dsk_1v2: 30 passed; not applicable: frozen, antenna, rebuilt, faults   (3400 s)
+
+``make handoff-1v2`` then collected 39 files in ``build/handoff_1v2``.
 
 Before and after
 ----------------

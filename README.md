@@ -20,7 +20,7 @@ cells at every level.
 
 ![Top-level layout of release 1.2](doc/images/bowfell_dsk_1v2.png)
 
-**Status: releases 1.0 and 1.1 signed off (run r15, commit fb747e2). Release 1.2 is not yet signed off as a whole.** One `make signoff` from a clean clone of commit 1bf5673 gave SIGNOFF PASS on the three configurations of 1.2, and 13 of its 14 own checks passed (run r17). The failing own check, `cell-classes`, failed on a fault of its make target, which also asked for the power tables of release 1.1; commit a04c065 mends it. Then `make signoff-release` ran on the three configurations of 1.2 in the same clone (see [r17](runs/r17_release12.rst)). A whole clean `make signoff` of the mended commit is still to be run. The RTL is the frozen RTL of commit 6c448a0 (the freeze of 76260cd and one change for
+**Status: releases 1.0 and 1.1 signed off (run r15, commit fb747e2). Release 1.2 is not yet signed off as a whole.** One `make signoff` from a clean clone of commit 1bf5673 gave SIGNOFF PASS on the three configurations of 1.2, and 13 of its 14 own checks passed (run r17). The failing own check, `cell-classes`, failed on a fault of its make target, which also asked for the power tables of release 1.1; commit a04c065 mends it. Then `make signoff-release` on the three configurations of 1.2 in the same clone gave SIGNOFF PASS on all three with the release bars, `record` included, and `make handoff-1v2` built its 39 files (see [r17](runs/r17_release12.rst)). A whole clean `make signoff` of the mended commit is still to be run. The RTL is the frozen RTL of commit 6c448a0 (the freeze of 76260cd and one change for
 design review DR-21 and DR-22, see the implementation plan), with the
 parity patch (`eco/rtl.patch`, release 1.0) and the step-grace patch
 (`eco/rtl2.patch`, release 1.1) applied to copies by make. Open items,
