@@ -41,6 +41,19 @@ layout-1v2: $(V12_INPUTS)
 	  $(addprefix views-,$(V12_LEVELS))
 	@echo "layout-1v2: GDS, pictures and views of every level in $(V12)"
 
+# Layout pictures of 1.2
+# Generated from each routed level's GDS by flow/gds_picture.py and committed with it, at the widths of the earlier pictures.
+# The GDS files are read as they stand, so that a picture never streams one again while a sign-off run reads it.
+V12_PICTURE_WIDTH_dsk_lane := 600
+V12_PICTURE_WIDTH_dsk_skew := 140
+V12_PICTURE_WIDTH_bowfell_dsk := 420
+.PHONY: readme-picture-1v2
+readme-picture-1v2:
+	@for level in $(V12_LEVELS); do test -s $(V12)/$$level/6_final.gds || { echo "readme-picture-1v2: no $(V12)/$$level/6_final.gds, make layout-1v2 first"; exit 1; }; done
+	@$(foreach level,$(V12_LEVELS),QT_QPA_PLATFORM=offscreen $(GDS_PYTHON) flow/gds_picture.py $(V12)/$(level)/6_final.gds \
+	  doc/images/$(level)_1v2.png $(V12_PICTURE_WIDTH_$(level)) && ) true
+	@echo "readme-picture-1v2: $(foreach level,$(V12_LEVELS),doc/images/$(level)_1v2.png)"
+
 # Stages to judge a change by
 place-1v2: $(V12_INPUTS)
 	@$(V12_MAKE) $(foreach level,$(V12_LEVELS),$(V12)/$(level)/4_place.odb)
