@@ -240,9 +240,8 @@ Report lines
     pass bowfell_dsk spares: 104 spare cells in 8 groups, 1.04% of 9963 synthesized cells, planned 0.8 to 1.5%
     note dsk_lane utilization at 4_place: 54.58% of 9400 um2 of rows, ..., not judged: the netlist is a later release's
       on the outline of the freeze, and the target of 53% holds at the freeze
-    eqcheck: build/1v2/dsk_lane/final exit 0, equivalent in 5 s
-    eqcheck: build/1v2/dsk_skew/final exit 0, equivalent in 10 s
-    eqcheck: build/1v2/bowfell_dsk/final exit 0, equivalent in 4 s
+    equiv-1v2: the synthesized and routed netlists of every 1.2 level equivalent to the RTL of 1.1
+    equiv-1v2-bad: the check found the changed gate of every level, as it must
     rebuild-check: 21 netlists and DEFs of 1.0 and 1.1 equal those of r15
 
 The utilization targets of 53% and 48% hold at the RTL freeze, and the
