@@ -7,18 +7,21 @@ and to leave spare cells for the next change. The RTL, the bench, the
 outline, the pins and their order, and the places of the SRAMs and
 partitions are those of 1.1. The builds of 1.0 and 1.1 stay as they were,
 byte for byte. The figures below come from run r17 (Runs, r17) and the
-before from run r16 (Runs, r16).
+before from run r16 (Runs, r16). Run r18 (Runs, r18), the whole sign-off of
+the release, built the same layouts byte for byte and gave the same figures.
 
 Status
 ------
 
-Not yet signed off as a whole. One ``make signoff`` from a clean clone of
-commit 1bf5673 gave SIGNOFF PASS on the three configurations of 1.2,
-``dsk_lane_1v2``, ``dsk_skew_1v2`` and ``bowfell_dsk_1v2``, and 13 of its 14
-own checks passed (run r17). The own check ``cell-classes`` failed on a fault
-of its make target, which also asked for the power tables of release 1.1;
-commit a04c065 mends the target. ``make signoff-release`` on the three configurations in the same clone
-gave SIGNOFF PASS on all three with the release bars, ``record`` included (Runs, r17), and ``make handoff-1v2`` built its 39 files. The configurations of 1.2
+Signed off (run r18, Runs, r18). One ``make signoff SIGNOFF_JOBS=7`` from a
+clean clone of commit b729989 gave SIGNOFF PASS on the three configurations
+of 1.2, ``dsk_lane_1v2``, ``dsk_skew_1v2`` and ``bowfell_dsk_1v2``, and all
+14 own checks passed, the rebuild check of 1.0 and 1.1 included: 17 of 17 in
+109.3 minutes. ``make signoff-release`` in the same clone then gave SIGNOFF
+PASS on all three with the release bars, ``record`` included, and ``make
+handoff-1v2`` built its 39 files. An earlier whole sign-off, run r17 of
+commit 1bf5673, had passed 13 of its 14 own checks: ``cell-classes`` failed
+on a fault of its make target, which commit a04c065 mended. The configurations of 1.2
 include the same locked limits, run the locked bench of 1.1 with its twelve
 runs and goals, and add a goal of at most 125.4 mW on the top's power.
 
@@ -132,9 +135,6 @@ minimum budgets of 1.2, and the flat timing reports.
 Open items
 ----------
 
-* Release 1.2 is not yet signed off as a whole: a clean ``make signoff`` of
-  the commit that mends the ``cell-classes`` own check, with every own check
-  passing, is still to be run.
 * The open items of release 1.1 stay open, since the function is that of
   1.1: ``no-fit-group-after-step`` (DR-23), ``miss-loss-event-at-step``
   (DR-36), ``lock-losses-past-a-byte`` and ``eco2-equiv-synth-bad`` (see the

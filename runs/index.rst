@@ -450,3 +450,39 @@ judged only once a tree exists. Area is the standard-cell area in um2.
      - 0
      - 17,582
      - :doc:`r17_release12`
+   * - r18
+     - b729989
+     - ``dsk_lane_1v2``
+     - one ``make signoff`` from a clean clone, SIGNOFF PASS; the same
+       layout as r17, byte for byte
+     - +38.0
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 16,186
+     - :doc:`r18_release12_whole`
+   * - r18
+     - b729989
+     - ``dsk_skew_1v2``
+     - one ``make signoff`` from a clean clone, SIGNOFF PASS; the same
+       layout as r17, byte for byte
+     - +37.8
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 33,984
+     - :doc:`r18_release12_whole`
+   * - r18
+     - b729989
+     - ``bowfell_dsk_1v2``
+     - one ``make signoff`` from a clean clone, SIGNOFF PASS; 14 of 14 own
+       checks passed; then the release bars, SIGNOFF PASS on all three
+     - +93.4
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 17,582
+     - :doc:`r18_release12_whole`

@@ -20,7 +20,7 @@ cells at every level.
 
 ![Top-level layout of release 1.2](doc/images/bowfell_dsk_1v2.png)
 
-**Status: releases 1.0 and 1.1 signed off (run r15, commit fb747e2). Release 1.2 is not yet signed off as a whole.** One `make signoff` from a clean clone of commit 1bf5673 gave SIGNOFF PASS on the three configurations of 1.2, and 13 of its 14 own checks passed (run r17). The failing own check, `cell-classes`, failed on a fault of its make target, which also asked for the power tables of release 1.1; commit a04c065 mends it. Then `make signoff-release` on the three configurations of 1.2 in the same clone gave SIGNOFF PASS on all three with the release bars, `record` included, and `make handoff-1v2` built its 39 files (see [r17](runs/r17_release12.rst)). A whole clean `make signoff` of the mended commit is still to be run. The RTL is the frozen RTL of commit 6c448a0 (the freeze of 76260cd and one change for
+**Status: releases 1.0 and 1.1 signed off (run r15, commit fb747e2); release 1.2 signed off (run r18, commit b729989).** One `make signoff` from a clean clone of commit b729989 gave SIGNOFF PASS on the three configurations of 1.2, and all 14 own checks passed, the byte-for-byte rebuild check of 1.0 and 1.1 included: 17 of 17 (run r18, 109.3 minutes). `make signoff-release` in the same clone then gave SIGNOFF PASS on all three with the release bars, `record` included, and `make handoff-1v2` built its 39 files (see [r18](runs/r18_release12_whole.rst)). r18's layouts are byte for byte those of run r17, whose record holds the before and after of 1.2 and how it was reached (see [r17](runs/r17_release12.rst)). The RTL is the frozen RTL of commit 6c448a0 (the freeze of 76260cd and one change for
 design review DR-21 and DR-22, see the implementation plan), with the
 parity patch (`eco/rtl.patch`, release 1.0) and the step-grace patch
 (`eco/rtl2.patch`, release 1.1) applied to copies by make. Open items,
@@ -32,44 +32,54 @@ see [runs](runs/index.rst).
 Figures of the base, 1.0 and 1.1 come from run r15 (a clean clone of commit
 fb747e2; see [r15](runs/r15_release11.rst)) unless the source says
 otherwise, and those of 1.2 from run r17 (a clean clone of commit 1bf5673;
-see [r17](runs/r17_release12.rst)). r17 rebuilt the base, 1.0 and 1.1 byte
-for byte as r15 had built them (`rebuild-check`). r11 and r12 give the
+see [r17](runs/r17_release12.rst)) and run r18 (a clean clone of commit
+b729989; see [r18](runs/r18_release12_whole.rst)), whose layouts, sign-off
+figures and own-check figures are the same as r17's. r17 and r18 each rebuilt
+the base, 1.0 and 1.1 byte for byte as r15 had built them (`rebuild-check`). r11 and r12 give the
 before and after of the parity ECO ([r11](runs/r11_closure.rst),
 [r12](runs/r12_eco.rst)), r14 the before of step grace
 ([r14](runs/r14_no_fit_before.rst)) and r16 the before of release 1.2
 ([r16](runs/r16_before.rst)). Commits after 1bf5673 change the `cell-classes`
 own check, CI's package list, documents, run records and `runs/signoff.csv`,
-which gains the rows that r17 recorded for the 1.2 configurations.
+which gains the rows that r17 recorded for the 1.2 configurations; r18
+recorded the same rows. Commits after b729989 change documents, run records
+and the layout pictures of 1.2 with their make target.
 
 | Target (specification) | Bound | Base | Release 1.0 (parity ECO) | Release 1.1 (step grace) | Release 1.2 (laid out again) | Run |
 |---|---|---|---|---|---|---|
-| Block clock, setup at SS | 941 ps, 5% OCV, 28 ps uncertainty | lane +39.9 ps, skew +44.6 ps, top +83.0 ps | lane +33.6 ps, top +83.0 ps | lane +31.6 ps, top +45.8 ps | lane +38.0 ps, skew +37.8 ps, top +93.4 ps | sign-off r15; r17 (1.2) |
-| Hold at FF | 8 ps uncertainty, 0 ps or more | lane +10.4 ps, skew +5.2 ps, top +8.5 ps | lane +13.6 ps, top +8.5 ps | lane +13.6 ps, top +8.5 ps | lane +7.5 ps, skew +5.6 ps, top +8.4 ps | sign-off r15; r17 (1.2) |
-| Flat timing across the levels | SS and FF, both modes | SS setup +35.5, SS hold +26.2, FF hold +8.9, FF setup +235.7 ps | +34.5, +26.2, +8.9, +235.1 ps | +25.1, +26.2, +8.6, +234.2 ps | +31.4, +24.7, +7.9, +260.9 ps | `flat-timing`, r15; r17 (1.2) |
-| Latency, west pin to east pin | 13 cycles at most | 12 cycles | 12 cycles | 12 cycles | 12 cycles | bench, r15; r17 (1.2) |
-| Output rate | 425 Gb/s, no gaps | 425 Gb/s, 0 gaps | 425 Gb/s, 0 gaps | 425 Gb/s, 0 gaps | 425 Gb/s, 0 gaps | bench, r15; r17 (1.2) |
-| Parity: injected FIFO bit errors | each counted once, none on clean traffic | | 64 of 64, 0 clean | 64 of 64, 0 clean | 64 of 64, 0 clean | bench, r15; r17 (1.2) |
-| Lane at the place that fits no realign offset (`no_fit_place`) | no loss, relock, firing or fall of `dsk_valid` after the first lock | | 12 losses, 12 relocks, 3 firings (erratum) | 0, 0, 0, 0; 7 markers in step grace | 0, 0, 0, 0; 7 markers in step grace | r14 (1.0), bench r15 (1.1); r17 (1.2) |
-| Outline | about 1.4 times taller than wide | 225.07 x 306.18 um, 1.360 | the same | the same | the same | floorplan check, r15; r17 (1.2) |
-| Die area at RTL freeze (locked goals) | within 1% | lane 9,629.8, skew 16,628.2, top 68,912.5 um2 | the same | the same | the same | sign-off, r15; r17 (1.2) |
-| Utilization at RTL freeze | lane 53%, skew 48% | lane 53.09%, skew 48.22% (placed) | | | not judged: lane 54.58%, skew 48.45% placed, with the 1.1 netlist and spares | floorplan check, r15; r17 (1.2) |
-| Channels between partitions | 12 um at most | 10.80 to 11.66 um | the same | the same | the same | floorplan check, r15; r17 (1.2) |
-| SLVT share at each level | 28% at most | lane 5.95%, skew 8.78%, top 8.42% | lane 5.87% | lane 7.69% | lane 4.58%, skew 10.37%, top 8.53% | `targets-check`, r15; r17 (1.2) |
-| Static IR drop, each level's share | 1.5% | lane 0.39%, skew 0.31%, top 1.18% | lane 0.41%, top 1.19% | lane 0.42%, top 1.20% | lane 0.38%, skew 0.28%, top 1.18% | sign-off, r15; r17 (1.2) |
-| Static IR drop, levels added | 3% per rail, also at FF | 1.62% at most | 1.62% at most | 1.62% at most | 1.86% at most | `targets-check`, r15; r17 (1.2) |
-| Coverage | 90% of lines and branches | top 99.8% / 99.5%; skew 100% / 100%; lane 100% / 99.0% | lane 100% / 99.0%, top 99.8% / 99.5% | lane 100% / 99.1%, top 99.8% / 99.6% | lane 100% / 99.1%, skew 100% / 100%, top 99.8% / 99.6% | sign-off, r15; r17 (1.2) |
-| Mutants caught | 26 of 30 | lane 30, skew 29, top 28 of 30 | lane 29, top 28 of 30 | lane 29, top 28 of 30 | lane 29, skew 29, top 28 of 30 | sign-off, r15; r17 (1.2) |
-| Routing layers | M5 lane, M6 skew, M7 top | as specified | as specified | as specified | as specified | sign-off routing, r15; r17 (1.2) |
-| Cells, synthesis | plan 19,000 / 22,000 / 11,000, corrected to the measured size | 12,009 / 24,816 / 9,963 | lane 12,423 | lane 12,802 | the netlists of 1.1 | synthesis, r15; r17 (1.2) |
-| Cells, routed without fill | | 16,091 / 38,914 / 20,978 | lane 16,378 | lane 16,915 | 16,186 / 33,984 / 17,582 | `make cell-classes` (r13), targets-check (r15); r17 (1.2) |
-| Scan chains of a lane partition | every flop in a chain | 756 / 757 / 757 / 757 | 9 flops in no chain | 756 / 757 / 758 / 765, all 23 chains flushed | 759 / 759 / 759 / 759, all 23 chains flushed | `scan-shift-sim`, r15; r17 (1.2) |
-| Hold buffers in the placed design, four lane copies counted | 3,650 at most (1.2) | | | 10,956 (r16) | 2,297 | `targets-check`, r17 |
-| Top power at the sign-off workload | 125.4 mW at most (1.2) | | | 126.44 mW | 124.47 mW | sign-off goal, r17 |
-| Spare cells | about 1% of each level's cells (1.2) | | | lane 9 | lane 156, skew 273, top 104 | `targets-check`, r17 |
+| Block clock, setup at SS | 941 ps, 5% OCV, 28 ps uncertainty | lane +39.9 ps, skew +44.6 ps, top +83.0 ps | lane +33.6 ps, top +83.0 ps | lane +31.6 ps, top +45.8 ps | lane +38.0 ps, skew +37.8 ps, top +93.4 ps | sign-off r15; r17 and r18 (1.2) |
+| Hold at FF | 8 ps uncertainty, 0 ps or more | lane +10.4 ps, skew +5.2 ps, top +8.5 ps | lane +13.6 ps, top +8.5 ps | lane +13.6 ps, top +8.5 ps | lane +7.5 ps, skew +5.6 ps, top +8.4 ps | sign-off r15; r17 and r18 (1.2) |
+| Flat timing across the levels | SS and FF, both modes | SS setup +35.5, SS hold +26.2, FF hold +8.9, FF setup +235.7 ps | +34.5, +26.2, +8.9, +235.1 ps | +25.1, +26.2, +8.6, +234.2 ps | +31.4, +24.7, +7.9, +260.9 ps | `flat-timing`, r15; r17 and r18 (1.2) |
+| Latency, west pin to east pin | 13 cycles at most | 12 cycles | 12 cycles | 12 cycles | 12 cycles | bench, r15; r17 and r18 (1.2) |
+| Output rate | 425 Gb/s, no gaps | 425 Gb/s, 0 gaps | 425 Gb/s, 0 gaps | 425 Gb/s, 0 gaps | 425 Gb/s, 0 gaps | bench, r15; r17 and r18 (1.2) |
+| Parity: injected FIFO bit errors | each counted once, none on clean traffic | | 64 of 64, 0 clean | 64 of 64, 0 clean | 64 of 64, 0 clean | bench, r15; r17 and r18 (1.2) |
+| Lane at the place that fits no realign offset (`no_fit_place`) | no loss, relock, firing or fall of `dsk_valid` after the first lock | | 12 losses, 12 relocks, 3 firings (erratum) | 0, 0, 0, 0; 7 markers in step grace | 0, 0, 0, 0; 7 markers in step grace | r14 (1.0), bench r15 (1.1); r17 and r18 (1.2) |
+| Outline | about 1.4 times taller than wide | 225.07 x 306.18 um, 1.360 | the same | the same | the same | floorplan check, r15; r17 and r18 (1.2) |
+| Die area at RTL freeze (locked goals) | within 1% | lane 9,629.8, skew 16,628.2, top 68,912.5 um2 | the same | the same | the same | sign-off, r15; r17 and r18 (1.2) |
+| Utilization at RTL freeze | lane 53%, skew 48% | lane 53.09%, skew 48.22% (placed) | | | not judged: lane 54.58%, skew 48.45% placed, with the 1.1 netlist and spares | floorplan check, r15; r17 and r18 (1.2) |
+| Channels between partitions | 12 um at most | 10.80 to 11.66 um | the same | the same | the same | floorplan check, r15; r17 and r18 (1.2) |
+| SLVT share at each level | 28% at most | lane 5.95%, skew 8.78%, top 8.42% | lane 5.87% | lane 7.69% | lane 4.58%, skew 10.37%, top 8.53% | `targets-check`, r15; r17 and r18 (1.2) |
+| Static IR drop, each level's share | 1.5% | lane 0.39%, skew 0.31%, top 1.18% | lane 0.41%, top 1.19% | lane 0.42%, top 1.20% | lane 0.38%, skew 0.28%, top 1.18% | sign-off, r15; r17 and r18 (1.2) |
+| Static IR drop, levels added | 3% per rail, also at FF | 1.62% at most | 1.62% at most | 1.62% at most | 1.86% at most | `targets-check`, r15; r17 and r18 (1.2) |
+| Coverage | 90% of lines and branches | top 99.8% / 99.5%; skew 100% / 100%; lane 100% / 99.0% | lane 100% / 99.0%, top 99.8% / 99.5% | lane 100% / 99.1%, top 99.8% / 99.6% | lane 100% / 99.1%, skew 100% / 100%, top 99.8% / 99.6% | sign-off, r15; r17 and r18 (1.2) |
+| Mutants caught | 26 of 30 | lane 30, skew 29, top 28 of 30 | lane 29, top 28 of 30 | lane 29, top 28 of 30 | lane 29, skew 29, top 28 of 30 | sign-off, r15; r17 and r18 (1.2) |
+| Routing layers | M5 lane, M6 skew, M7 top | as specified | as specified | as specified | as specified | sign-off routing, r15; r17 and r18 (1.2) |
+| Cells, synthesis | plan 19,000 / 22,000 / 11,000, corrected to the measured size | 12,009 / 24,816 / 9,963 | lane 12,423 | lane 12,802 | the netlists of 1.1 | synthesis, r15; r17 and r18 (1.2) |
+| Cells, routed without fill | | 16,091 / 38,914 / 20,978 | lane 16,378 | lane 16,915 | 16,186 / 33,984 / 17,582 | `make cell-classes` (r13), targets-check (r15); r17 and r18 (1.2) |
+| Scan chains of a lane partition | every flop in a chain | 756 / 757 / 757 / 757 | 9 flops in no chain | 756 / 757 / 758 / 765, all 23 chains flushed | 759 / 759 / 759 / 759, all 23 chains flushed | `scan-shift-sim`, r15; r17 and r18 (1.2) |
+| Hold buffers in the placed design, four lane copies counted | 3,650 at most (1.2) | | | 10,956 (r16) | 2,297 | `targets-check`, r17 and r18 |
+| Top power at the sign-off workload | 125.4 mW at most (1.2) | | | 126.44 mW | 124.47 mW | sign-off goal, r17 and r18 |
+| Spare cells | about 1% of each level's cells (1.2) | | | lane 9 | lane 156, skew 273, top 104 | `targets-check`, r17 and r18 |
 
 ## Closed and open
 
-Closed in release 1.2 (run r17 unless named):
+Closed in release 1.2 (run r17 unless named; run r18 gave the same figures on the same layouts):
+
+* Release 1.2 as a whole (run r18, a clean clone of commit b729989): one
+  `make signoff` gave SIGNOFF PASS on `dsk_lane_1v2`, `dsk_skew_1v2` and
+  `bowfell_dsk_1v2` and passed all 14 own checks, 17 of 17 in 109.3
+  minutes; `make signoff-release` then gave SIGNOFF PASS on all three with
+  the release bars, and `make handoff-1v2` built 39 files.
 
 * The before of the job, run r16: `make cell-classes` counts each level's
   cells and sign-off power by class, places the hold buffers and traces them
@@ -93,8 +103,9 @@ Closed in release 1.2 (run r17 unless named):
 * Top mutant 31 of 1.1 cannot change an output: `make mutant31-bmc` passes
   to depth 10, which covers every run from a reset (Runs, r17).
 * CI adds the budget generator's bad inputs and the bench-section check:
-  21 passed on a clean clone of commit 5baf502 with an empty HOME, in
-  1,468 s beside a sign-off run (1,039 s alone for 17 steps at 1.1).
+  21 passed on a clean clone of commit 1cd0792 with an empty HOME, in
+  1,208 s beside the release pass of r18's top (1,468 s for commit 5baf502
+  beside a sign-off run; 1,039 s alone for 17 steps at 1.1).
 
 Closed in release 1.1 (run r15 unless named):
 
@@ -140,9 +151,6 @@ notes of 1.0.
 
 Open (rows in `signoff/pending` unless named; none of them fails a sign-off check):
 
-* Release 1.2 as a whole: run r17 passed 13 of 14 own checks; `cell-classes`
-  failed on a fault of its make target, mended in commit a04c065, and a clean
-  `make signoff` of the mended commit is still to be run.
 * The utilization targets of 53% and 48% hold at the RTL freeze; the 1.2
   lane, with the 1.1 netlist and its spares on the freeze outline, places at
   54.58%, noted and not judged.
