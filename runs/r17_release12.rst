@@ -50,6 +50,9 @@ run had written:
 
 ``make handoff-1v2`` then collected 39 files in ``build/handoff_1v2``.
 
+Run r18 (Runs, r18) is the whole sign-off of the mended commit b729989: 17 of
+17 on the same layouts, byte for byte, then the release bars on all three.
+
 Before and after
 ----------------
 
