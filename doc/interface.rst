@@ -155,14 +155,18 @@ Register port
 
 The requester raises ``mgmt_req`` with ``mgmt_we``, ``mgmt_addr`` and
 ``mgmt_wdata`` and holds all four until it sees ``mgmt_ack``, which is high
-for exactly one ``mgmt_clk`` cycle. ``mgmt_rdata`` is valid in that cycle
-and is 0 after a write and in every other cycle. The requester then drops
-``mgmt_req`` for at least one cycle before the next request. The port takes
-no new access until it has seen ``mgmt_req`` low, so one access is served at
-a time and no two accesses can meet.
+for exactly one ``mgmt_clk`` cycle. ``mgmt_rdata`` is valid in that cycle.
+It is 0 after a write that ends without the error result, and in every other
+cycle. The requester then drops ``mgmt_req`` for at least one cycle before
+the next request. The port takes no new access until it has seen
+``mgmt_req`` low, so one access is served at a time and no two accesses can
+meet.
 
 Registers at addresses below 0x0100 live in the ``mgmt_clk`` domain. The
-port answers them in the cycle after the edge that takes the request. Every
+port answers them in the cycle after the edge that takes the request. After
+a block-domain access the port takes the next request only once its
+handshake is idle again, so the next ``mgmt_ack`` comes at the earliest four
+cycles after the previous one (with ``clk`` at its rated frequency). Every
 address from 0x0100 up, used or not, is served by the block-clock domain
 through a request and acknowledge handshake with two-stage synchronizers in
 each direction. Such an access takes about 4 ``mgmt_clk`` cycles with
@@ -192,8 +196,9 @@ set) in these cases.
        late answer is discarded.
 
 ``CLK_ALIVE`` falls within 32 ``mgmt_clk`` cycles after ``clk`` stops and
-rises within 32 cycles after it runs again. A ``clk`` slower than about
-200 MHz reads as stopped. ``mgmt_rst_n`` acts through its synchronizer, so
+rises within 32 cycles after it runs again. With ``mgmt_clk`` at 100 MHz, a
+``clk`` below 170 MHz reads as stopped, one from 200 MHz up as running, and
+one in between as either. ``mgmt_rst_n`` acts through its synchronizer, so
 an answer can still come in the first two ``mgmt_clk`` cycles after it
 falls. From then until its synchronizer releases, three cycles after it rises,
 the port ignores ``mgmt_req`` and keeps ``mgmt_ack`` low, and a request held
@@ -342,7 +347,8 @@ The timestamp is a free-running 48-bit count of ``clk`` cycles since the
 block reset ended. Counters count in the block domain, wrap at their width,
 and clear only with ``rst_n``. The snapshot registers clear with ``rst_n``.
 A skew entry of 0xFFFF marks a lane without an event in the round, and
-0xFFFE a skew that was saturated or out of capacity.
+0xFFFE a skew that was saturated. A lane out of capacity shows its skew from
+the event times.
 
 Requests that meet
 ------------------

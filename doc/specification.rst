@@ -184,9 +184,12 @@ lowest offset is taken.
 A prediction is a word count and a bit offset. The offset steps by
 ``AM_SPACING`` modulo 25 (5) with a carry into the word count. A marker at
 the predicted place that is not valid counts as a miss but keeps the
-prediction. Lock is reached at the confirming marker, so with 25 offsets a
-lane locks within two spacings of its first whole marker, and with 5 offsets
-within seven.
+prediction. A lane that fails its confirmation or loses lock at a predicted
+marker searches again from the next lane word, so it never takes a marker
+that starts in the word of the failed one but can take one in the next word.
+Lock is reached at the confirming marker, so with 25 offsets a lane locks
+within two spacings of its first whole marker, and with 5 offsets within
+seven. Which marker the search finds within that bound is left open.
 
 While locked, each predicted marker, valid or not, gives a **marker event**
 to the skew partition and sets the marker flag in the data path. The
@@ -225,10 +228,14 @@ Realignment and the round phase
 
 The round phase (0 to 4) is one counter in ``u_skew``. While no lane is
 locked it holds its value, its spacing timer is stopped and the open round
-is discarded. When the first lane locks, the timer restarts so that the
-phase steps ``floor(AM_SPACING / 50)`` cycles later (half a spacing). From
-then on a round lasts ``W`` cycles, where ``AM_SPACING = 25W + 5``, and
-``W + 1`` cycles while the phase is 4.
+is discarded. A step due in the cycle in which the loss of the last locked
+lane reaches the skew partition still takes place. When the first lane
+locks, the timer restarts, and the first step comes
+``floor(AM_SPACING / 50) + 8`` cycles (about half a spacing) after the cycle
+in which the confirming marker's first bit is on ``rx_data``. The cycle of a
+step is the last cycle of the round that it closes. From then on a round
+lasts ``W`` cycles, where ``AM_SPACING = 25W + 5``, and ``W + 1`` cycles
+while the phase is 4.
 
 The rule follows from the realigned words. With R fixed, the marker of phase
 ``p`` starts at bit ``5p`` of its realigned word, and the next marker lies
@@ -389,12 +396,12 @@ realigned words ``2e`` and ``2e+1`` of the common word grid; the word
 phase of a word is its place in the entry (0 or 1).
 
 Each marker event carries the entry that receives the marker word, the word
-phase of that word, the lane's realign offset R and its reported lane number
-with its valid flag. A realigned word leaves the realignment as soon as its
-last bit is in, so a lane with R = 0 writes realigned word ``n`` one cycle
-earlier, one place earlier in the common word grid, than a lane with R > 0
-would. The skew arithmetic below therefore counts R = 0 as 25, and the word
-skews and event times are those of the grid. Every lane issues its events at the same fixed delay
+phase of that word and the lane's realign offset R. A realigned word leaves
+the realignment as soon as its last bit is in, so a lane with R = 0 writes
+realigned word ``n`` one cycle earlier, one place earlier in the common word
+grid, than a lane with R > 0 would. The skew arithmetic below therefore
+counts R = 0 as 25, and the word skews and event times are those of the
+grid. Every lane issues its events at the same fixed delay
 after its realigned marker word, so event times differ exactly by the word
 skew.
 
@@ -421,8 +428,9 @@ computes:
 * each lane's **skew in bits** ``25 S_i + R_L - R_i``, saturated to 0xFFFE,
   or 0xFFFF for a lane with no event in the round;
 * whether the round is **good**: all 16 lanes locked with an event in the
-  round, every lane within capacity, and the 16 reported numbers valid and
-  all different.
+  round, every lane within capacity, the 16 numbers reported at the close
+  valid and all different, and no locked lane's number changed since the
+  close.
 
 Capacity is judged from the event times, which span a whole spacing: a lane
 with ``t_L - t_i > 508`` words (``CAPACITY_WORDS``) is **out of capacity**,
@@ -434,15 +442,16 @@ margin of two entries for the read-address loop.
 word phase per lane. The latest lane reads the entry written on the write
 slot just before. A lane with even skew ``2m`` reads ``m`` entries behind;
 one with odd skew ``2m+1`` reads ``m`` entries behind and passes its words
-through one 25-bit delay register. The lane-map crossbar select is taken
-from the same round.
+through one 25-bit delay register. The crossbar takes the map of the same
+round, made of the numbers reported at its close.
 
 Deskewed output
 ---------------
 
-``dsk_valid`` rises after a good round when the new read addresses and map
-have filled the pipeline. From then on one 400-bit word leaves in every
-cycle, without gaps, until one of these happens:
+``dsk_valid`` rises when the new read addresses and map of a good round
+have filled the pipeline, 18 cycles after the cycle of the step that closes
+that round, or 19 when that cycle is a read slot. From then on one 400-bit
+word leaves in every cycle, without gaps, until one of these happens:
 
 * a lane loses lock, or a locked lane's reported number changes:
   ``dsk_valid`` falls within 16 cycles;
@@ -451,8 +460,8 @@ cycle, without gaps, until one of these happens:
 * a good round closes with a different skew or lane map: ``dsk_valid`` falls
   for the refill (at most 16 cycles) and rises again with the new setting.
 
-A round that closes good with the same skews and map changes nothing. While
-``dsk_valid`` is 1:
+While ``dsk_valid`` is 1, a round that closes good with the same skews and
+map changes nothing, and:
 
 * ``dsk_data[25j+24:25j]`` holds realigned words of the SerDes lane whose
   reported number is ``j``;
@@ -461,7 +470,8 @@ A round that closes good with the same skews and map changes nothing. While
   cycle; in that cycle ``dsk_am`` is 1 and ``dsk_am_offset`` is ``5p``, the
   bit at which the markers start. In every other cycle both are 0.
 
-While ``dsk_valid`` is 0, ``dsk_data`` carries no meaning.
+While ``dsk_valid`` is 0, ``dsk_data`` carries no meaning and ``dsk_am`` and
+``dsk_am_offset`` are 0.
 
 Two limits follow from the marker rules. A lane that slips while locked
 keeps its old alignment until its third missed marker, so for up to three
@@ -545,10 +555,12 @@ Trigger
 Writing ``TRIG_ARM`` arms the trigger. An armed trigger fires on the first
 cycle with an enabled cause: ``trig_fire`` is 1 for that one cycle,
 ``trig_cause`` shows every enabled cause present in it and holds it until
-the next firing, and the trigger disarms. Causes are judged against the armed
-state before a ``TRIG_ARM`` write takes effect: an event in the cycle of the
-write fires only if the trigger was already armed, and the write then arms it
-again.
+the next firing, and the trigger disarms. ``trig_fire`` comes 9 cycles
+after the cycle in which the first bit of the marker that ends a lane's lock
+is on ``rx_data``, and 10 cycles after the cycle of the step that closes a
+round whose skew fires it. Causes are judged against the armed state before
+a ``TRIG_ARM`` write takes effect: an event in the cycle of the write fires
+only if the trigger was already armed, and the write then arms it again.
 
 History
 -------
@@ -563,10 +575,11 @@ with ``POST`` at 0), and then stops, so the ring holds the rounds before and aft
 event. ``TRIG_STATUS`` shows the next entry to be written and the entry that
 was next when the trigger fired. When the skew cause fires at a round close,
 that round's snapshot is written first, so the entry named at the firing is
-the one after the offending round. A round that closed before the firing
-but whose snapshot is still on its way is written too: ``TRIG_STATUS`` then
-names that snapshot's entry, and the history stops ``POST`` + 1 entries
-after it. Writing ``TRIG_ARM`` restarts recording.
+the one after the offending round, and the offending round is not one of
+the ``POST`` rounds. A round that closed before the firing but whose
+snapshot is still on its way is written too: ``TRIG_STATUS`` then names that
+snapshot's entry, and the history stops ``POST`` + 1 entries after it.
+Writing ``TRIG_ARM`` restarts recording.
 Rounds close only while at least one lane is locked, so a dark lane never
 stalls the history as long as another lane holds lock.
 
