@@ -101,7 +101,8 @@ pin.
 
 * A partition input's minimum delay is its source's earliest arrival at the
   pin: the clock-to-output of the launching register, or of the FIFO SRAM
-  with its early derate of 10%, then the port buffers and wire.
+  with the early derate of 5% that the top's constraints give every cell,
+  then the port buffers and wire.
 * A partition output's minimum delay is the receiver's need turned round:
   the arrival before which the receiver's capture register would miss hold,
   through the receiver's port buffer, wire and logic.
@@ -140,6 +141,72 @@ and the wiring to the partition edge. The FIFO SRAM is the one source that is
 not a register. Its clock-to-output is 218 ps in its typical view, 240 ps
 with the 10% derate, and the wiring band from the SRAM pin channel to the
 east pins takes the remaining 120 ps of the lane's 360 ps.
+
+Minimum budgets of release 1.3
+------------------------------
+
+Release 1.3 keeps the method of release 1.2 for every port that faces the
+top's own logic or pins, since the top's sign-off times those crossings
+against the partitions' timing views. The eleven buses between the lane and
+skew partitions are budgeted as pairs instead, so that the two partitions'
+sign-offs together cover the whole crossing. The sender guarantees that its
+output changes no earlier than a given time after its mean clock arrival,
+and its output minimum is that guarantee negated. The receiver's input
+minimum is the earliest change that it assumes. A pair composes when the assumption is no later than the
+guarantee, and the generator fails, naming the bus, on any pair that does
+not.
+
+Each pair shares the measured hold slack of its crossing:
+
+* The sender guarantees the midpoint between the receiver's need and its own
+  earliest change, both taken at the sender's pin. The guarantee is never
+  later than that change less the margin of 15 ps.
+* The receiver assumes the guarantee, moved earlier by as much as its own
+  earliest arrival falls before the sender's earliest change. The buses from
+  the lanes arrive 13 to 16 ps earlier against the skew partition's clock
+  than against the lanes' own. Top-level wire time, which can only add, is
+  not counted.
+* Each bus takes the earlier figures of the two modes, so that the sign-off
+  tables compose as the constraints do.
+
+The midpoint leaves each side room to move in its next layout. Timed alone
+at FF, for example, the routed lane partition of release 1.2 changes
+``rd_data`` 27 ps earlier than the flat measurement on 1.1 gives. Where a
+crossing has less than two margins of slack, as most marker buses have, the
+sender keeps its margin and the receiver pads its own inputs, as in release
+1.2.
+
+Both SRAMs, ``fakeram_256x64`` in the lanes and ``fakeram_256x128`` in the
+skew partition, come with a typical view only (tt, 0.7 V, 25 C) and a flat
+clock-to-output of 218 ps. From release 1.3 their early delay is derated to
+0.70, which gives 153 ps at FF. The kit's own ``DFFHQNx1_ASAP7_75t_R``
+takes 0.720 times as long at FF as at TT on its rising clock-to-output
+(33.75 against 46.89 ps, at 5 ps of clock slew and 0.72 fF) and 0.710 times
+on its falling one (32.22 against 45.40 ps), so hold through an SRAM does
+not rest on the typical view. The late derate stays at 1.10, which gives
+240 ps. The same flip-flop takes 1.469 and 1.519 times as long at SS, and at
+1.47 the SRAM's clock-to-output would be 80 ps later than 240 ps. Every setup figure
+at SS through an SRAM, the lane partition's read loop included, is
+therefore an estimate on the typical view.
+
+The arrivals are measured as for release 1.2, on the routed levels of
+release 1.1 at FF, with the partitions' SRAM derates applied over the top's
+constraints. Only the ``rd_data`` arrivals move, by 54.5 ps, which is 218 ps
+times the step from the top's early derate of 0.95 to 0.70. You measure them
+with ``make budget-arrivals-1v3`` and write the budgets with ``make
+budgets-1v3``, which fills ``constraints/1v3`` from the templates in
+``constraints/1v3/base``, the port entries of the 1.3 sign-off
+configurations and the tables below. ``make budgets-1v3-check`` finds the
+committed files as the arrivals give them. ``make budgets-1v3-bad`` fails
+the generator on pairs split by the rule of release 1.2, on a bus between
+the partitions that the list of pairs leaves out and on a pair whose sender
+nothing measured.
+
+In the first table, each earliest figure counts from the mean clock arrival
+of the copy that owns the pin. The receiver's need is the earliest change at
+the sender's pin that still meets the receiver's hold.
+
+.. include:: budgets_min_1v3.rst
 
 How each number follows
 -----------------------

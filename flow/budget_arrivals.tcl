@@ -4,6 +4,34 @@
 source [file join [file dirname [info script]] flat_timing.tcl]
 set arrivals_file $::env(BUDGET_ARRIVALS)
 
+# Apply the partitions' SRAM derates
+# The top's constraints give the SRAMs only the derate of every cell. Where BUDGET_MEMORY_SDC names the partitions'
+# constraints, their SRAM derate lines are applied too, since the budgets must count the SRAMs as the partitions do.
+set memory_sdc_files {}
+if {[info exists ::env(BUDGET_MEMORY_SDC)]} {
+  set memory_sdc_files $::env(BUDGET_MEMORY_SDC)
+}
+set memory_derates 0
+foreach path $memory_sdc_files {
+  if {[catch {open $path} handle]} {
+    miss "budgets" "cannot read $path: $handle"
+    continue
+  }
+  foreach line [split [read $handle] \n] {
+    if {![regexp {^\s*set_timing_derate\s.*\[get_lib_cells\s+\*/fakeram_\w+\]\s*$} $line]} {
+      continue
+    }
+    tee -quiet -variable derate_text [list eval $line]
+    check_messages $derate_text "budgets"
+    note "applied from $path: $line"
+    incr memory_derates
+  }
+  close $handle
+}
+if {$memory_sdc_files ne {} && $memory_derates == 0} {
+  miss "budgets" "no SRAM derate in $memory_sdc_files"
+}
+
 # Take the hold buffers' delay out
 # A budget counts what the source gives and what the receiver needs, not the hold padding that the old budgets called for.
 set padded 0
@@ -77,6 +105,9 @@ proc latest_required {pin} {
 # An input's arrival is taken at its loads inside the copy, an output's need at its driver inside the copy.
 set handle [open $arrivals_file w]
 puts $handle "# Written by flow/budget_arrivals.tcl from the routed levels in $build_root, $corner corner, $mode mode"
+if {$memory_sdc_files ne {}} {
+  puts $handle "# SRAM derates of [join $memory_sdc_files { and }]"
+}
 puts $handle "mode,corner,instance,module,port,direction,mean_clock_ps,arrival_ps,required_ps"
 set rows 0
 set unmeasured 0
