@@ -32,11 +32,14 @@ include tools/sim.mk
 -include flow/eco.mk
 -include flow/eco_top.mk
 -include eco/eco2.mk
+-include eco/eco3.mk
 -include eco/bench2.mk
 -include flow/eco2.mk
 -include flow/eco2_top.mk
 -include flow/signoff.mk
 -include flow/1v2.mk
+-include flow/1v3_budgets.mk
+-include flow/1v3.mk
 -include flow/classes.mk
 -include model/murphi/model.mk
 

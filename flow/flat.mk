@@ -7,14 +7,15 @@ FLAT_LEVEL := bowfell_dsk
 FLAT_CORNERS := slow fast
 FLAT_MODES := func shift
 FLAT_REPORTS := build/flat
+FLAT_SDC_DIR ?= constraints
 FLAT_PROGRESS := '^(Flat timing|MISS)|ERROR|^Error'
-FLAT_INPUTS = flow/flat_timing.tcl $(foreach mode,$(FLAT_MODES),constraints/$(FLAT_LEVEL).$(mode).sdc) \
+FLAT_INPUTS = flow/flat_timing.tcl $(foreach mode,$(FLAT_MODES),$(FLAT_SDC_DIR)/$(FLAT_LEVEL).$(mode).sdc) \
   $(foreach level,dsk_lane dsk_skew $(FLAT_LEVEL),$(FLAT_FROM)/$(level)/6_final.v \
     $(foreach corner,$(FLAT_CORNERS),$(FLAT_FROM)/$(level)/6_final_$(corner).spef))
 
 # Run one corner and mode in a session of its own, given the corner, mode, report folder and settings
 FLAT_SESSION = LEVEL=$(FLAT_LEVEL) BUILD_DIR=$(FLAT_FROM) PLATFORM_DIR=$(FLAT_PLATFORM) THREADS=$(FLAT_THREADS) \
-  FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_REPORTS=$(3) FLAT_SETTINGS=$(4) \
+  FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_REPORTS=$(3) FLAT_SETTINGS=$(4) FLAT_SDC_DIR=$(FLAT_SDC_DIR) \
   $(or $(PNR),$(error PNR names the place and route command)) flow/flat_timing.tcl
 
 .PHONY: flat-timing flat-timing-bad flat-inputs

@@ -68,7 +68,11 @@ set partition_parasitics {}
 dict for {path module} $partitions {
   dict set partition_parasitics $path [file join $build_root $module 6_final_$corner.spef]
 }
-set sdc_file [file join constraints $level.$mode.sdc]
+set sdc_dir constraints
+if {[info exists ::env(FLAT_SDC_DIR)] && $::env(FLAT_SDC_DIR) ne {}} {
+  set sdc_dir $::env(FLAT_SDC_DIR)
+}
+set sdc_file [file join $sdc_dir $level.$mode.sdc]
 
 # Read a test's changes to the settings
 if {[info exists ::env(FLAT_SETTINGS)] && $::env(FLAT_SETTINGS) ne {}} {

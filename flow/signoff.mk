@@ -1,15 +1,16 @@
-# Whole sign-off of release 1.2, and of the earlier releases as a target of its own
+# Whole sign-off of release 1.3, and of the earlier releases as targets of their own
 
 SIGNOFF_JOBS ?= 4
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_CONFIGS_EARLIER := dsk_lane dsk_skew bowfell_dsk dsk_lane_eco bowfell_dsk_eco dsk_lane_eco2 bowfell_dsk_eco2
 SIGNOFF_CONFIGS_1V2 := dsk_lane_1v2 dsk_skew_1v2 bowfell_dsk_1v2
-SIGNOFF_CONFIGS := $(SIGNOFF_CONFIGS_EARLIER) $(SIGNOFF_CONFIGS_1V2)
+SIGNOFF_CONFIGS_1V3 := dsk_lane_1v3 dsk_skew_1v3 bowfell_dsk_1v3
+SIGNOFF_CONFIGS := $(SIGNOFF_CONFIGS_EARLIER) $(SIGNOFF_CONFIGS_1V2) $(SIGNOFF_CONFIGS_1V3)
 
 # What make signoff runs: the configurations, the groups of own checks and the folder of logs
-# The earlier releases' products are built too, for the rebuild check among the own checks of 1.2.
-SIGNOFF_RUN ?= $(SIGNOFF_CONFIGS_1V2)
-SIGNOFF_OWN_GROUPS ?= own-1v2 own-1v2-more
+# The products of 1.0 and 1.1 are built too, for the rebuild check among the own checks of 1.3.
+SIGNOFF_RUN ?= $(SIGNOFF_CONFIGS_1V3)
+SIGNOFF_OWN_GROUPS ?= own-1v3 own-1v3-more
 SIGNOFF_LOGS ?= build/signoff_logs
 SIGNOFF_PRODUCTS_MORE ?= $(foreach config,$(SIGNOFF_CONFIGS_EARLIER),$(SIGNOFF_READS_$(config)))
 SIGNOFF_PROGRESS := '^(PASS|FAIL|ERROR|N/A|OPEN|SIGNOFF) '
@@ -34,6 +35,11 @@ SIGNOFF_READS_dsk_lane_1v2 = layout-1v2 build/1v2/designs/dsk_lane_1v2.json eco2
 SIGNOFF_READS_dsk_skew_1v2 = layout-1v2 build/1v2/designs/dsk_skew_1v2.json eco2-rtl eco2-tb
 SIGNOFF_READS_bowfell_dsk_1v2 = layout-1v2 eco2-rtl eco2-tb
 
+# Release 1.3 likewise, with the repaired RTL and its bench
+SIGNOFF_READS_dsk_lane_1v3 = layout-1v3 build/1v3/designs/dsk_lane_1v3.json eco3-rtl eco3-tb
+SIGNOFF_READS_dsk_skew_1v3 = layout-1v3 build/1v3/designs/dsk_skew_1v3.json eco3-rtl eco3-tb
+SIGNOFF_READS_bowfell_dsk_1v3 = layout-1v3 eco3-rtl eco3-tb
+
 # Runs whose reports a run reads, or which it must follow
 # The top's level check reads its partitions' reports, which a partition's run empties when it starts.
 SIGNOFF_AFTER_bowfell_dsk := dsk_lane dsk_skew
@@ -42,6 +48,7 @@ SIGNOFF_AFTER_bowfell_dsk_eco := dsk_lane_eco dsk_skew bowfell_dsk
 SIGNOFF_AFTER_dsk_lane_eco2 := dsk_lane_eco
 SIGNOFF_AFTER_bowfell_dsk_eco2 := dsk_lane_eco2 dsk_skew
 SIGNOFF_AFTER_bowfell_dsk_1v2 := dsk_lane_1v2 dsk_skew_1v2
+SIGNOFF_AFTER_bowfell_dsk_1v3 := dsk_lane_1v3 dsk_skew_1v3
 
 # Own checks, each with its bad input, and those repeated on the layouts with the change
 # The targets' bench step reads the top's sign-off report, so they follow the runs.
@@ -56,8 +63,15 @@ SIGNOFF_OWN_1V2 := flat-timing targets-check scan-shift-sim reset-xsim-netlist
 SIGNOFF_OWN_1V2_MORE := equiv-1v2 equiv-1v2-bad budgets-check budgets-bad bench-section-check bench-section-check-bad \
   targets-recovery-bad cell-classes-1v2 rebuild-check rebuild-check-bad
 
+# Own checks of release 1.3: those of the layouts on its folder, then its equivalence, the repairs' tests on the RTL of
+# 1.1, where they must fail, the search at 5 offsets, the composed budgets, the bench section, the targets of 1.2, the
+# cell classes and the rebuild of 1.0 and 1.1
+SIGNOFF_OWN_1V3 := flat-timing targets-check scan-shift-sim reset-xsim-netlist
+SIGNOFF_OWN_1V3_MORE := equiv-1v3 equiv-1v3-bad eco3-bench-1v1 search5 search5-1v1 budgets-1v3-check budgets-1v3-bad \
+  bench-section-check-1v3 bench-section-check-1v3-bad targets-recovery-bad cell-classes-1v3 rebuild-check rebuild-check-bad
+
 .PHONY: signoff signoff-earlier signoff-products signoff-runs signoff-own signoff-own-eco signoff-own-eco2 signoff-own-1v2 \
-  signoff-own-1v2-more signoff-summary signoff-release signoff-release-eco2 \
+  signoff-own-1v2-more signoff-own-1v3 signoff-own-1v3-more signoff-1v2 signoff-summary signoff-release signoff-release-eco2 \
   $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 
 # Build every product, then run the configurations in the order of their reads, then the own checks, and judge them all
@@ -78,6 +92,11 @@ signoff:
 signoff-earlier:
 	@$(MAKE) --no-print-directory SIGNOFF_RUN="$(SIGNOFF_CONFIGS_EARLIER)" SIGNOFF_OWN_GROUPS="own own-eco own-eco2" \
 	  SIGNOFF_LOGS=build/signoff_logs_earlier SIGNOFF_PRODUCTS_MORE= signoff
+
+# The whole sign-off of release 1.2 as it was signed off
+signoff-1v2:
+	@$(MAKE) --no-print-directory SIGNOFF_RUN="$(SIGNOFF_CONFIGS_1V2)" SIGNOFF_OWN_GROUPS="own-1v2 own-1v2-more" \
+	  SIGNOFF_LOGS=build/signoff_logs_1v2 signoff
 
 signoff-products: $(sort $(foreach config,$(SIGNOFF_RUN),$(SIGNOFF_READS_$(config))) $(SIGNOFF_PRODUCTS_MORE))
 
@@ -175,6 +194,12 @@ signoff-own-1v2:
 signoff-own-1v2-more:
 	$(call own_checks,SIGNOFF_OWN_1V2_MORE,own_1v2_more.txt,)
 
+signoff-own-1v3:
+	$(call own_checks,SIGNOFF_OWN_1V3,own_1v3.txt,$(V13_CHECK_VARIABLES))
+
+signoff-own-1v3-more:
+	$(call own_checks,SIGNOFF_OWN_1V3_MORE,own_1v3_more.txt,)
+
 # Verdict of every configuration and result of every own check
 # A configuration with no verdict line, or a check with no result, counts as failed.
 SIGNOFF_LIST_own := SIGNOFF_OWN
@@ -182,16 +207,22 @@ SIGNOFF_LIST_own-eco := SIGNOFF_OWN_ECO
 SIGNOFF_LIST_own-eco2 := SIGNOFF_OWN_ECO2
 SIGNOFF_LIST_own-1v2 := SIGNOFF_OWN_1V2
 SIGNOFF_LIST_own-1v2-more := SIGNOFF_OWN_1V2_MORE
+SIGNOFF_LIST_own-1v3 := SIGNOFF_OWN_1V3
+SIGNOFF_LIST_own-1v3-more := SIGNOFF_OWN_1V3_MORE
 SIGNOFF_FILE_own := own.txt
 SIGNOFF_FILE_own-eco := own_eco.txt
 SIGNOFF_FILE_own-eco2 := own_eco2.txt
 SIGNOFF_FILE_own-1v2 := own_1v2.txt
 SIGNOFF_FILE_own-1v2-more := own_1v2_more.txt
+SIGNOFF_FILE_own-1v3 := own_1v3.txt
+SIGNOFF_FILE_own-1v3-more := own_1v3_more.txt
 SIGNOFF_LABEL_own := base
 SIGNOFF_LABEL_own-eco := with the change
 SIGNOFF_LABEL_own-eco2 := with step grace
 SIGNOFF_LABEL_own-1v2 := release 1.2 layouts
 SIGNOFF_LABEL_own-1v2-more := release 1.2
+SIGNOFF_LABEL_own-1v3 := release 1.3 layouts
+SIGNOFF_LABEL_own-1v3-more := release 1.3
 SIGNOFF_OWN_TOTAL = $(words $(foreach group,$(SIGNOFF_OWN_GROUPS),$($(SIGNOFF_LIST_$(group)))))
 
 signoff-summary:
