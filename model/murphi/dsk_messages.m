@@ -35,6 +35,13 @@ const
   -- step grace of release 1.1: a lane one phase behind just after a step keeps its lock and sends no event
   STEP_GRACE : true;
 
+  -- the moved step after a move by an event in the step cycle of the round of phase 4 steps the phase
+  -- when its round holds an event within the guard after the old step; false gives release 1.1
+  NO_FIT_TURN : true;
+
+  -- a lane placed at the place that fits no realign offset takes R again at a marker one phase behind R
+  REFIX : true;
+
   -- falls of the deskewed output allowed once the line is calm
   CALM_FALLS : 0;
 
@@ -47,6 +54,7 @@ const
   SECOND_NOT_GOOD : false;
   SLIP_LOCKED : false;
   NO_FIT_CHECK : true;
+  AFTER_GROUP_CHECK : true;
   FAULT : 0;
 
 type
@@ -73,6 +81,7 @@ type
     candidate : number_t;
     slipped : boolean;
     may_move : boolean;
+    placed : boolean;
   end;
 
   stamp_r : record
@@ -105,6 +114,10 @@ var
   moved_step : boolean;
   moved_latest : lane_t;
   step_miss : boolean;
+  no_fit_move : boolean;
+  early_seen : boolean;
+  no_fit_lane : lane_t;
+  after_group : array [lane_t] of boolean;
   round_phase : fifth_t;
   step_age : 0 .. 2;
   moved_since_lock : array [lane_t] of boolean;
@@ -143,10 +156,16 @@ begin
   return false;
 end;
 
+-- The coming step is a moved one that leaves the phase as it is
+function step_holds() : boolean;
+begin
+  return moved_step & MOVED_STEP_HOLDS_PHASE & !(NO_FIT_TURN & no_fit_move & early_seen);
+end;
+
 -- Phase of the round that an event in the later of a confirming lane's two cycles would join
 function later_phase(i : lane_t) : fifth_t;
 begin
-  if lane[i].next = 1 & step_due() & !(moved_step & MOVED_STEP_HOLDS_PHASE) then
+  if lane[i].next = 1 & step_due() & !step_holds() then
     return (round_phase + 1) % 5;
   endif;
   return round_phase;
@@ -288,6 +307,8 @@ begin
     carry := 0;
     moved_step := false;
     step_miss := false;
+    no_fit_move := false;
+    early_seen := false;
     step_age := 2;
   endif;
   am_lock[i] := true;
@@ -326,6 +347,15 @@ begin
     stamp[i].number := lane[i].reported;
     stamp[i].number_valid := lane[i].reported_valid;
     stamp[i].at_5p := wrap5(q - round_phase - lane[i].realign) = 0;
+
+    -- note an event early in the round that a move by a lane at the place ends
+    -- Such a lane is in phase just after the old step, and the check below holds it to its lock.
+    if moved_step & no_fit_move & HALF - step_in <= GUARD then
+      early_seen := true;
+      after_group[i] := stamp[i].at_5p;
+    else
+      after_group[i] := false;
+    endif;
   endif;
 end;
 
@@ -337,6 +367,7 @@ begin
   am_lock[i] := false;
   undefine moved_latest;
   moved_in_phase[i] := false;
+  after_group[i] := false;
 
   drop_output();
   if FAULT = 5 then
@@ -356,6 +387,9 @@ begin
     undefine moved_step;
     undefine moved_latest;
     undefine step_miss;
+    no_fit_move := false;
+    early_seen := false;
+    undefine no_fit_lane;
     step_age := 2;
     if DROP_STAMPS then
       undefine stamp;
@@ -468,7 +502,21 @@ begin
 
   -- step the phase unless a moved step ends the round
   -- A moved step leaves the phase as it is, so a lane meets one phase step between two of its markers.
-  hold := moved_step & MOVED_STEP_HOLDS_PHASE;
+  hold := step_holds();
+
+  -- release the lanes noted at a move by a lane at the place when its moved step turns
+  -- The turn keeps the phase of the group just after the old step, and the lanes in phase with the lane
+  -- at the place, that lane included, lock again.
+  if NO_FIT_TURN & moved_step & no_fit_move & early_seen then
+    for j : lane_t do
+      moved_in_phase[j] := false;
+    endfor;
+
+    -- hold the lane at the place to its lock too, which it keeps by taking R again
+    if am_lock[no_fit_lane] then
+      after_group[no_fit_lane] := true;
+    endif;
+  endif;
   if hold then
     phase := round_phase;
   else
@@ -541,6 +589,16 @@ begin
     step_age := 0;
   endif;
 
+  -- note a move by an event in the step cycle of the round of phase 4, a lane at the place
+  if moving then
+    no_fit_move := stamp[latest].time = 0 & round_phase = 4;
+    no_fit_lane := latest;
+  else
+    no_fit_move := false;
+    undefine no_fit_lane;
+  endif;
+  early_seen := false;
+
   -- open the next round
   round_phase := phase;
   moved_step := moving | (step_miss & judged);
@@ -577,6 +635,7 @@ end;
 procedure lose_lock(i : lane_t);
 begin
   lane[i].state := SEARCH;
+  lane[i].placed := false;
   undefine lane[i].realign;
   lane[i].reported_valid := false;
   undefine lane[i].candidate;
@@ -633,6 +692,10 @@ begin
         skew_lock(i);
 
         -- give no event where neither phase fits and the word ends in the later cycle, past the step
+        -- note a lane that confirms at the place, or in the step cycle of the round of phase 4
+        -- The latter fits there and meets step grace at its next four markers. This model gives it an event at
+        -- the confirming marker, which can move the timer at once, so it counts as placed from the confirmation.
+        lane[i].placed := (early & q >= lane[i].realign) | (step_due() & round_phase = 4);
         if !(early & q >= lane[i].realign) then
           skew_event(i, q, early);
         endif;
@@ -649,6 +712,19 @@ begin
        & wrap5(q - round_phase - lane[i].realign) != 0 & wrap5(q - round_phase + 1 - lane[i].realign) = 0 then
       -- keep a lane one phase behind in the first cycle after a step, and send no event
       -- Its marker of phase 4 comes in the step cycle of the long round and moves the timer.
+      lane[i].placed := true;
+      if valid then
+        decode(i, m);
+      endif;
+      if m = LOSE then
+        lose_lock(i);
+      endif;
+    elsif REFIX & MISPHASE_CHECK & lane[i].placed & wrap5(q - round_phase - lane[i].realign) != 0
+          & wrap5(q - round_phase + 1 - lane[i].realign) = 0 then
+      -- take R again in a placed lane one phase behind, keep its lock, and send no event
+      lane[i].realign := wrap5(q - round_phase);
+      lane[i].placed := false;
+      after_group[i] := false;
       if valid then
         decode(i, m);
       endif;
@@ -663,11 +739,15 @@ begin
       if NO_FIT_CHECK then
         assert moved_since_lock[i] "lane fails the misphase check with no timer move since its lock";
       endif;
+      if AFTER_GROUP_CHECK then
+        assert !after_group[i] "lane just after a step loses lock at a move by a lane at the place";
+      endif;
       if STEP_MISS_MOVES & MOVING_TIMER & step_due() then
         step_miss := true;
       endif;
       lose_lock(i);
     else
+      lane[i].placed := lane[i].placed & round_phase = 4;
       if valid then
         before := lane[i].reported;
         before_valid := lane[i].reported_valid;
@@ -705,9 +785,11 @@ ruleset d : spread_t; f : fifth_t; settle : boolean do
       undefine lane[j].candidate;
       lane[j].slipped := false;
       lane[j].may_move := false;
+      lane[j].placed := false;
       am_lock[j] := false;
       moved_in_phase[j] := false;
       moved_since_lock[j] := false;
+      after_group[j] := false;
     endfor;
     lane[0].next := 1;
     lane[0].fifth := f;
@@ -718,6 +800,9 @@ ruleset d : spread_t; f : fifth_t; settle : boolean do
     undefine moved_step;
     undefine moved_latest;
     undefine step_miss;
+    no_fit_move := false;
+    early_seen := false;
+    undefine no_fit_lane;
     round_phase := 0;
     step_age := 2;
     undefine stamp;

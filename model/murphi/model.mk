@@ -75,6 +75,8 @@ model-faults:
 	-$(MURPHI_RUN) messages_old_phase_half $(MESSAGES) "good round holds a marker that is not at bit 5p" $(OLD_PHASE) $(HALF_SPREAD)
 	-$(MURPHI_RUN) messages_no_misphase_check $(MESSAGES) "good round holds a marker that is not at bit 5p" MISPHASE_CHECK=false SECOND_NOT_GOOD=true
 	-$(MURPHI_RUN) messages_no_fit_1v0 $(MESSAGES) "lane fails the misphase check with no timer move since its lock" STEP_GRACE=false
+	-$(MURPHI_RUN) messages_after_group_1v1 $(MESSAGES) "lane just after a step loses lock at a move by a lane at the place" NO_FIT_TURN=false REFIX=false
+	-$(MURPHI_RUN) messages_no_refix $(MESSAGES) "lane just after a step loses lock at a move by a lane at the place" REFIX=false
 	-$(MURPHI_RUN) messages_steady_bit_timer $(MESSAGES) "falls too often on a calm line, by a loss of lock" $(BIT_TIMER)
 	-$(MURPHI_RUN) messages_fixed_timer $(MESSAGES) "falls too often on a calm line, at a close" MOVING_TIMER=false
 	-$(MURPHI_RUN) messages_stale $(MESSAGES) "good round holds markers of different rounds" DROP_STAMPS=false
