@@ -264,7 +264,8 @@ Register map
      - block
      - [0] armed, [1] fired since the last arm, [4:2] causes of the last
        firing (as ``trig_cause``), [5] history stopped, [15:8] next history
-       entry, [23:16] next history entry when the trigger fired
+       entry, [23:16] next history entry when the trigger fired. A firing
+       changes [4:0] and [23:16] together, in the cycle after ``trig_fire``.
      - 0
    * - 0x0105
      - ``LOCK_STATUS``
@@ -386,7 +387,8 @@ the port serves one at a time. In the table, the cycle of a write is the
    * - ``TRIG_ARM`` write and a trigger cause in the same cycle
      - judged against the state before the write. A disarmed trigger arms
        and does not fire for that cause. An armed one fires and is armed
-       again, with ``fired`` cleared.
+       again, with ``fired`` cleared, and the history keeps recording.
+       ``TRIG_STATUS`` names the firing's causes and entry.
    * - a cause while the trigger is disarmed
      - dropped. A later arm does not see it.
    * - two causes in one cycle
@@ -612,7 +614,8 @@ which the RTL ties low.
    * - ``st_trig_armed``, ``st_trig_fired``, ``st_trig_cause``
      - out
      - 1, 1, 3
-     - ``TRIG_STATUS`` bits 0, 1 and 4:2
+     - ``TRIG_STATUS`` bits 0, 1 and 4:2, a cycle after the trigger's own
+       state
    * - ``st_hist_wr_ptr``, ``st_hist_trig_ptr``
      - out
      - 8 each

@@ -159,8 +159,10 @@ each cycle, compares the common bytes at ``SEARCH_OFFSETS`` offsets (bits
 ``o .. o+23`` against CM0 to CM2 and ``o+32 .. o+55`` against CM3 to CM5).
 At 25 every offset is compared in every cycle. At 5 the offsets of one
 residue class ``{g, g+5, g+10, g+15, g+20}`` are compared; ``g`` steps by one
-(modulo 5) once per spacing while the lane searches, and holds the lane's
-residue while it is locked. Where several offsets match in one word, the
+(modulo 5) every ``AM_SPACING + 50`` bits (a spacing and two words) while the
+lane searches, and holds the lane's residue while it is locked. A marker
+therefore meets each class in turn, since it moves against the steps by at
+least one word per spacing. Where several offsets match in one word, the
 lowest offset is taken.
 
 ``dsk_am_lock`` has three states:
@@ -263,9 +265,10 @@ cycles by the phase rule.
 
 The moved step ends the open round without judging it: the events in that
 round are dropped, no snapshot is written, ``dsk_valid``, the deskew setting
-and the trigger are left as they are, and the phase does not step. The round
-that the moved step opens keeps the phase, and lasts ``W + 1`` cycles if it
-is 4. Every lane that locked before the move then still sees exactly one phase
+and the trigger are left as they are, and the phase does not step, except
+after a lane at the place that fits no realign offset has moved the timer
+(section Step grace). The round that the moved step opens keeps the phase,
+and lasts ``W + 1`` cycles if it is 4. Every lane that locked before the move then still sees exactly one phase
 step between two of its markers, and a group that straddled the old step is judged whole in the next
 round. Lanes that locked on the wrong side of the old step fail the misphase
 check below and lock again in phase.
@@ -290,7 +293,7 @@ marker starts at or after bit R of its lane word (R = 0 counting as 25). A
 lane judges its marker two cycles before the later of these cycles, so it
 receives on ``am_round_phase`` a copy of the round phase that steps two
 cycles before the round phase does. It keeps the copy for one more cycle and
-so knows the phase of the round that an event would join in either cycle. A moved step does not step the copy. While
+so knows the phase of the round that an event would join in either cycle. A moved step steps the copy only when it steps the phase. While
 no lane is locked the copy follows the round phase, so that a step that the
 copy took before the timer stopped is undone.
 
@@ -299,7 +302,8 @@ When a lane locks, ``dsk_realign`` fixes its realign offset at
 The confirming marker gives no event, and ``p`` is the phase of the round
 that its event would join. A lane takes the later cycle's phase when that
 phase puts the realigned marker word there (``o > 5p``), and the earlier
-cycle's phase otherwise. R never moves while the lane stays locked.
+cycle's phase otherwise. R moves while the lane stays locked only as section
+Step grace describes, for a lane at the place that fits no realign offset.
 Realigned word ``n`` of the lane is the 25 stream bits starting at stream
 bit ``25n + R``. Every lane's marker of one round then starts at bit ``5p``
 of a realigned word, whichever round each lane locked in.
@@ -308,9 +312,9 @@ A lane that locked while the phase disagreed with the rest of the round
 would stay 5 bits off for good. So at every predicted marker a locked lane
 checks that the marker starts at bit ``5p`` of its realigned word, ``p``
 being the phase of the round that the marker's event joins, which R tells.
-If it does not, and the lane is not in step grace (section Step grace), it
-loses lock at once (a loss of lock like any other, counted and judged by the
-trigger) and searches again. The marker that fails the check gives no event.
+If it does not, it loses lock at once (a loss of lock like any other,
+counted and judged by the trigger) and searches again, unless it is in step
+grace or takes R again at the place (section Step grace). The marker that fails the check gives no event.
 A lane sends its event before it judges the marker, and its loss of lock
 reaches the skew partition three cycles later, so the lane tests the marker
 against the phase of the round that the event joins as it sends the event,
@@ -344,7 +348,7 @@ at that marker when all three of these hold:
 * its realigned marker word ends in the later cycle (the marker starts at or
   after bit R of its lane word, R = 0 counting as 25);
 * a step of the phase falls between the two cycles (``p_e`` differs from
-  ``p_l``, which a moved step never gives);
+  ``p_l``, which a moved step gives only when it steps the phase);
 * the marker starts at bit ``5 p_e`` of its realigned word.
 
 A lane in step grace keeps its lock and gives no marker event for that
@@ -371,15 +375,32 @@ first close and the lane is in phase from then on. A lane in grace is not
 seen by such a move, so its own event of phase 4 can move the timer once
 more; no lane loses lock, and one more round is dropped.
 
-Step grace does not cure one form. When the rest of a group lies just after
-the step and its earliest lane is at the place, that lane's event of phase 4
-comes in the last cycle of the round, a round after the other lanes' events
-of that round. That round holds lanes out of capacity, so the skew cause of
-the trigger can fire, and the moved step leaves the other lanes on the wrong
-side of the old step, so each of them loses lock once and locks again in
-phase. Release 1.0 shows the same in this form, after the lane's own losses
-of lock. A group reaches this form only after the lane that started the
-timer has left it near a step.
+When the rest of a group lies just after the step and its earliest lanes are
+at the place, those lanes have locked one phase behind the others: for one
+marker they start at bit ``5p`` of the round before the step, and the others
+start at bit ``5(p + 1)`` of the round after it. Their event of phase 4 comes
+in the step cycle of the round of phase 4, a round after the group's events
+of that round, so the skew cause can fire, and it moves the timer. The
+group's next events then arrive in the round that the moved step ends. When
+that round holds an event within 540 cycles after the old step, the moved
+step steps the phase, and the lanes' copy steps two cycles before it, as at
+an ordinary step, so the group keeps its phase. A lane at the place then
+finds its next marker one phase behind its realign offset, takes R again
+from that marker, as at a confirming marker, and keeps its lock. That marker
+gives no event, and is counted as any other predicted marker. No lane of the
+group loses lock, and the next judged round holds them all. Without an event
+after the old step, as for a lone lane at the place, the moved step holds
+the phase as any other does, and the lane's next marker passes the check.
+
+A lane takes R again in this way only while it is placed: from a confirming
+marker at the place, or from any marker in step grace, through its marker of
+phase 4, and until the first other marker that passes the misphase check. At
+every other marker that fails the check the lane loses lock, as before. When
+lanes of the group lie before the step as well, they have moved the timer at
+an earlier close, and the lane at the place stays in phase with them. A
+group with lanes on both sides of the step that is moved by the lane at the
+place keeps the phase of the lanes after the step, and the lanes before it
+lose lock once and lock again.
 
 FIFO write
 ----------
@@ -411,13 +432,17 @@ Skew, rounds and read addresses
 A **round** is the interval between two steps of the round phase. Every
 marker event belongs to the round in which it arrives; one that arrives in
 the cycle of the step belongs to the round that closes. A lane that loses
-lock drops its event from the open round. The loss reaches the skew partition
-three cycles after the lane sends the event of the marker that ends its lock,
-so a lane that loses lock at its third missed marker, with a step in those
-cycles, leaves that marker's event in the round that closes. ``dsk_skew_stamp``
+lock drops its event from the open round. The loss reaches the skew
+partition up to three cycles after the lane sends the event of the marker
+that ends its lock, so the round is judged three cycles after its step.
+``dsk_skew_stamp`` hands the stamps over at the step, and ``dsk_skew_calc``
+holds them and counts only the lanes that are still locked three cycles
+later. A lane that has lost lock by then counts as a lane without an event
+and as not locked, in the judgement of the round and in the decision to
+move the timer alike. ``dsk_skew_stamp``
 records, for each lane, whether it had an event in the round, the event's
 time (an 18-bit cycle count, which spans a whole spacing), entry, word phase
-and realign offset. At the step that ends a round, ``dsk_skew_calc``
+and realign offset. For the round that a step ends, ``dsk_skew_calc``
 computes:
 
 * the **latest lane** L, the lane with an event whose time is last, ties
@@ -449,8 +474,8 @@ Deskewed output
 ---------------
 
 ``dsk_valid`` rises when the new read addresses and map of a good round
-have filled the pipeline, 18 cycles after the cycle of the step that closes
-that round, or 19 when that cycle is a read slot. From then on one 400-bit
+have filled the pipeline, 21 cycles after the cycle of the step that closes
+that round, or 22 when that cycle is a write slot. From then on one 400-bit
 word leaves in every cycle, without gaps, until one of these happens:
 
 * a lane loses lock, or a locked lane's reported number changes:
@@ -557,7 +582,7 @@ cycle with an enabled cause: ``trig_fire`` is 1 for that one cycle,
 ``trig_cause`` shows every enabled cause present in it and holds it until
 the next firing, and the trigger disarms. ``trig_fire`` comes 9 cycles
 after the cycle in which the first bit of the marker that ends a lane's lock
-is on ``rx_data``, and 10 cycles after the cycle of the step that closes a
+is on ``rx_data``, and 13 cycles after the cycle of the step that closes a
 round whose skew fires it. Causes are judged against the armed state before
 a ``TRIG_ARM`` write takes effect: an event in the cycle of the write fires
 only if the trigger was already armed, and the write then arms it again.
