@@ -34,6 +34,7 @@ include tools/sim.mk
 -include eco/eco2.mk
 -include eco/eco3.mk
 -include eco/bench2.mk
+-include eco/bench3.mk
 -include flow/eco2.mk
 -include flow/eco2_top.mk
 -include flow/signoff.mk
@@ -105,7 +106,8 @@ CI_CORES ?= 8
 CI_LOG := build/ci
 CI_STEPS := synth place-dsk_lane ci-signoff-bowfell_dsk no-fit-place-1v0 no-fit-place $(addprefix ci-signoff-,dsk_lane dsk_skew) \
   reset-xsim reset-xsim-bad ci-checks ci-checks-bad ci-equiv ci-equiv-bad $(addprefix ci-early-,bowfell_dsk dsk_lane dsk_skew) ci-floorplan \
-  budgets-check budgets-bad bench-section-check bench-section-check-bad
+  budgets-check budgets-bad bench-section-check bench-section-check-bad budgets-1v3-check budgets-1v3-bad \
+  bench-section-check-1v3 bench-section-check-1v3-bad
 
 # Step that each step needs
 CI_NEEDS_place-dsk_lane := synth
@@ -138,6 +140,10 @@ CI_THREADS_ci-floorplan := 1
 # design descriptions, each with its bad input
 $(foreach step,budgets-check budgets-bad bench-section-check bench-section-check-bad,$(eval CI_THREADS_$(step) := 1))
 $(foreach step,bench-section-check bench-section-check-bad,$(eval CI_QUEUE_$(step) := designs))
+
+# The same checks of release 1.3: its composed budgets and the bench section of its design descriptions
+$(foreach step,budgets-1v3-check budgets-1v3-bad bench-section-check-1v3 bench-section-check-1v3-bad,$(eval CI_THREADS_$(step) := 1))
+$(foreach step,bench-section-check-1v3 bench-section-check-1v3-bad,$(eval CI_QUEUE_$(step) := designs_1v3))
 
 # The run no_fit_place of the step-grace bench, on the RTL of 1.0 where it must fail and of 1.1 where it must pass
 # Both builds write the patched copies in build/eco and build/eco2, so they follow one another. They start beside the

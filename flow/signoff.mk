@@ -64,10 +64,10 @@ SIGNOFF_OWN_1V2_MORE := equiv-1v2 equiv-1v2-bad budgets-check budgets-bad bench-
   targets-recovery-bad cell-classes-1v2 rebuild-check rebuild-check-bad
 
 # Own checks of release 1.3: those of the layouts on its folder, then its equivalence, the repairs' tests on the RTL of
-# 1.1, where they must fail, the search at 5 offsets, the composed budgets, the bench section, the targets of 1.2, the
+# 1.1, where they must fail, the slip run at 5 search offsets, the composed budgets, the bench section, the targets of 1.2, the
 # cell classes and the rebuild of 1.0 and 1.1
 SIGNOFF_OWN_1V3 := flat-timing targets-check scan-shift-sim reset-xsim-netlist
-SIGNOFF_OWN_1V3_MORE := equiv-1v3 equiv-1v3-bad eco3-bench-1v1 search5 search5-1v1 budgets-1v3-check budgets-1v3-bad \
+SIGNOFF_OWN_1V3_MORE := equiv-1v3 equiv-1v3-bad eco3-bench-1v1 eco3-slips budgets-1v3-check budgets-1v3-bad \
   bench-section-check-1v3 bench-section-check-1v3-bad targets-recovery-bad cell-classes-1v3 rebuild-check rebuild-check-bad
 
 .PHONY: signoff signoff-earlier signoff-products signoff-runs signoff-own signoff-own-eco signoff-own-eco2 signoff-own-1v2 \
