@@ -263,7 +263,8 @@ Review of the step-grace change
 
 These cases came from a reading of the specification and the implementation
 plan with the step-grace change, worked through concrete cases. Nothing here
-was run on the RTL, the bench or the message model.
+was run on the RTL, the bench or the message model. The rows of DR-23 and DR-36 also
+give the cure of release 1.3 and the runs that show it.
 
 .. list-table::
    :header-rows: 1
@@ -294,10 +295,16 @@ was run on the RTL, the bench or the message model.
        rest of the group out of capacity, and the group's other lanes lose
        lock once and lock again in phase. Taking the later cycle's phase at
        the place is no cure, since a lane that does so stays in the step
-       cycle and never gives an event.
+       cycle and never gives an event. Release 1.3 cures the form: the moved
+       step steps the phase when the round it ends holds an event early in
+       that round, and the lane at the place takes R again at its next
+       marker, one phase behind R, and keeps its lock (third RTL patch).
      - Review script at W = 1,200, with the group locked before and with the
-       lane. No bench run places a group after the step with its earliest
-       lane at the place. That run does not exist yet.
+       lane. ``test=no_fit_place`` of the 1.3 bench places the group after
+       the step with one or two lanes at the place, in phases 0 to 4: 13 or
+       14 lanes lose lock once on the RTL of 1.1, none on that of 1.3. The
+       message model finds the form on the rules of 1.1
+       (``messages_after_group_1v1``).
    * - DR-24
      - Lanes of one group on both sides of a step, with the lanes after the
        step locked first. The round that closes at the old step holds their
@@ -496,7 +503,11 @@ RTL of release 1.0 and of the first step-grace patch alike.
        marker: that marker's event leaves, and a step in the three cycles
        before the loss arrives keeps it in the closing round.
      - minor
-     - None yet. The lane cannot know a marker is missing before it sends
-       the event; a fix would sample the lock in the skew partition three
-       cycles after the close. The specification states the limit.
-     - Found by reading the RTL while tracing DR-35. No run covers it.
+     - The lane cannot know a marker is missing before it sends the event.
+       Release 1.3 judges each round three cycles after its step and counts
+       a lane that has lost lock by then as a lane without an event (third
+       RTL patch, ``dsk_skew_calc``).
+     - Found by reading the RTL while tracing DR-35. ``test=round_phase`` of
+       the 1.3 bench fails on the RTL of 1.1, where the snapshot of the round
+       in which the lane lost lock holds its skew, and passes on that of
+       1.3.

@@ -319,7 +319,13 @@ estimates, and the chip's own analysis should treat them so.
      - Rests on
    * - SRAM timing at SS and FF
      - the typical view of ``fakeram_256x64`` and ``fakeram_256x128``, the
-       only one there is, with a 10% derate instead of the corner
+       only one there is, with a 10% derate instead of the corner. From
+       release 1.3 the early derate is 0.70, under the kit's own spread of a
+       flip-flop's clock to output from typical to fast (0.72 rising, 0.71
+       falling), so hold through an SRAM does not rest on the typical view.
+       Setup at SS through an SRAM, the lane partition's read loop included,
+       still does, with the late derate of 1.10 against the kit's 1.47 to
+       1.52.
    * - SRAM power in the IR analysis
      - 1.5 mW per ``fakeram_256x64`` and 2.5 mW per ``fakeram_256x128``
    * - SRAM blockage and pins

@@ -145,3 +145,85 @@ change alone undecided after 413 s, with no relation found between the
 registers, since the difference needs a lane locked at the place that fits
 no realign offset, so ``equiv-synth-dsk_lane_eco2-parity-only`` fails as it
 stands and is a listed miss.
+
+Repairs of release 1.3
+======================
+
+The third patch, ``eco/rtl3.patch``, is applied to a copy of
+``build/eco2/rtl/`` and repairs six defects of the RTL of release 1.1. It
+changes every level, keeps every port of ``dsk_lane``, ``dsk_skew`` and
+``bowfell_dsk``, and the three levels are laid out again from it (release
+1.3). The behaviour is described in the Bowfell-DSK specification and
+interface.
+
+What the patch changes
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change
+   * - ``rtl/dsk_am_lock.sv``
+     - at 5 search offsets, pauses a searching lane's timer for two cycles
+       after each reload, so that the residue class steps every spacing and
+       two words; keeps a lane placed from its lock at the place that fits
+       no realign offset, or from step grace, and lets a placed lane whose
+       marker is one phase behind R take R again and keep its lock
+   * - ``rtl/dsk_realign.sv``
+     - takes R again on ``refix``, and registers for the check whether the
+       marker is at the place, of phase 4 and one phase behind R
+   * - ``rtl/dsk_lane.sv``
+     - connects the new signals of the lock and the realignment
+   * - ``rtl/dsk_mgmt_xfer.sv``
+     - resets the request synchronizer high, and serves only a request that
+       the block side has seen low since its reset ended
+   * - ``rtl/dsk_trigger.sv``
+     - drives the state of ``TRIG_STATUS`` a cycle after its own, in the
+       cycle in which the history notes its entry
+   * - ``rtl/dsk_history.sv``
+     - does not start the post-trigger count for a firing that follows an
+       arm by one cycle, and stops without waiting for a snapshot that is
+       written in the cycle in which the count ends
+   * - ``rtl/dsk_skew_stamp.sv``, ``rtl/dsk_skew_calc.sv``
+     - hand the stamps over at the step and judge the round three cycles
+       later with the lanes still locked then; take ``SKEW_WINDOW`` in the
+       cycle of the close; flag an event in the step cycle and one early in
+       the round
+   * - ``rtl/dsk_round_timer.sv``
+     - steps the phase, and the lanes' copy two cycles before it, at a moved
+       step that a lane at the place caused when the round it ends holds an
+       early event
+   * - ``rtl/dsk_skew.sv``
+     - connects the new signals
+
+Build targets
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make eco3-rtl``
+     - ``build/eco3/rtl/``, a copy of ``build/eco2/rtl/`` with
+       ``eco/rtl3.patch`` applied, and ``build/eco3/rtl.applied`` with the
+       checksums of its files
+   * - ``make synth-eco3``
+     - ``build/eco3_synth/LEVEL/synth.v`` for every level, synthesized with
+       the script and constraints of the base
+   * - ``make eco3-tb``, ``make eco3-bench``
+     - the bench of 1.3 (``eco/tb3.patch`` on a copy of the bench of 1.1)
+       and all its runs on the RTL of 1.3
+   * - ``make eco3-bench-1v1``
+     - the runs that hold the new cases on the RTL of 1.1, where each must
+       fail for its named reason
+   * - ``make eco3-slips``
+     - the slip run on a copy of the RTL of 1.3 whose package sets 5 search
+       offsets
+   * - ``make layout-1v3``, ``make handoff-1v3``
+     - the three levels laid out in ``build/1v3``, and their hand-off views
+       in ``build/handoff_1v3``
+
+Neither ``rtl/`` nor the earlier copies are written, and the builds of the
+base, 1.0, 1.1 and 1.2 stay as they were.
