@@ -486,3 +486,36 @@ judged only once a tree exists. Area is the standard-cell area in um2.
      - 0
      - 17,582
      - :doc:`r18_release12_whole`
+   * - r19
+     - e8d265b
+     - ``dsk_lane_1v3``
+     - one ``make signoff`` from a clean clone, SIGNOFF PASS; release 1.3, laid out again from the repaired RTL
+     - +63.2
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 16,525
+     - :doc:`r19_release13`
+   * - r19
+     - e8d265b
+     - ``dsk_skew_1v3``
+     - one ``make signoff`` from a clean clone, SIGNOFF PASS
+     - +51.8
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 34,037
+     - :doc:`r19_release13`
+   * - r19
+     - e8d265b
+     - ``bowfell_dsk_1v3``
+     - one ``make signoff`` from a clean clone, SIGNOFF PASS; 16 of 16 own checks passed
+     - +113.9
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0
+     - 17,436
+     - :doc:`r19_release13`

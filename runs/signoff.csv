@@ -51,6 +51,44 @@ bowfell_dsk_1v2,setup_slack_ns,0.093358
 bowfell_dsk_1v2,synth_cells,9963
 bowfell_dsk_1v2,timed_endpoints,18506
 bowfell_dsk_1v2,wire_length_um,129860
+bowfell_dsk_1v3,bench_after_step_group_losses,0
+bowfell_dsk_1v3,bench_after_step_lost_lock_firings,0
+bowfell_dsk_1v3,bench_after_step_place_losses,0
+bowfell_dsk_1v3,bench_counters_cycles,467877
+bowfell_dsk_1v3,bench_counters_lane_errors_past_255,16
+bowfell_dsk_1v3,bench_counters_lock_losses_past_255,0
+bowfell_dsk_1v3,bench_counters_markers_past_255,8
+bowfell_dsk_1v3,bench_counters_misses_past_255,8
+bowfell_dsk_1v3,bench_cycles,5685
+bowfell_dsk_1v3,bench_latency_cycles,12
+bowfell_dsk_1v3,bench_no_fit_fires,0
+bowfell_dsk_1v3,bench_no_fit_grace_markers,7
+bowfell_dsk_1v3,bench_no_fit_losses,0
+bowfell_dsk_1v3,bench_no_fit_misphase,0
+bowfell_dsk_1v3,bench_no_fit_model_losses,0
+bowfell_dsk_1v3,bench_no_fit_rounds_to_settle,5
+bowfell_dsk_1v3,bench_no_fit_valid_falls,0
+bowfell_dsk_1v3,bench_output_gaps,0
+bowfell_dsk_1v3,bench_output_gbps,425
+bowfell_dsk_1v3,bench_parity_errors_clean,0
+bowfell_dsk_1v3,bench_parity_errors_counted,64
+bowfell_dsk_1v3,bench_parity_errors_injected,64
+bowfell_dsk_1v3,bench_parity_latency_cycles,12
+bowfell_dsk_1v3,bench_parity_output_gaps,0
+bowfell_dsk_1v3,bench_parity_output_gbps,425
+bowfell_dsk_1v3,cell_area_um2,2170.1
+bowfell_dsk_1v3,core_area_um2,67053.4
+bowfell_dsk_1v3,die_area_um2,68912.5
+bowfell_dsk_1v3,excepted_endpoints,316
+bowfell_dsk_1v3,exceptions,20
+bowfell_dsk_1v3,hold_slack_ns,0.004825
+bowfell_dsk_1v3,max_delays_ns,0.941
+bowfell_dsk_1v3,period_ns,0.941
+bowfell_dsk_1v3,power_mw,124.531
+bowfell_dsk_1v3,setup_slack_ns,0.11388
+bowfell_dsk_1v3,synth_cells,9941
+bowfell_dsk_1v3,timed_endpoints,18510
+bowfell_dsk_1v3,wire_length_um,127312
 bowfell_dsk_eco,bench_cycles,5681
 bowfell_dsk_eco,bench_latency_cycles,12
 bowfell_dsk_eco,bench_output_gaps,0
@@ -159,6 +197,43 @@ dsk_lane_1v2,setup_slack_ns,0.037952
 dsk_lane_1v2,synth_cells,12802
 dsk_lane_1v2,timed_endpoints,13476
 dsk_lane_1v2,wire_length_um,99017.8
+dsk_lane_1v3,bench_after_step_group_losses,0
+dsk_lane_1v3,bench_after_step_lost_lock_firings,0
+dsk_lane_1v3,bench_after_step_place_losses,0
+dsk_lane_1v3,bench_counters_cycles,467877
+dsk_lane_1v3,bench_counters_lane_errors_past_255,16
+dsk_lane_1v3,bench_counters_lock_losses_past_255,0
+dsk_lane_1v3,bench_counters_markers_past_255,8
+dsk_lane_1v3,bench_counters_misses_past_255,8
+dsk_lane_1v3,bench_cycles,5685
+dsk_lane_1v3,bench_latency_cycles,12
+dsk_lane_1v3,bench_no_fit_fires,0
+dsk_lane_1v3,bench_no_fit_grace_markers,7
+dsk_lane_1v3,bench_no_fit_losses,0
+dsk_lane_1v3,bench_no_fit_misphase,0
+dsk_lane_1v3,bench_no_fit_model_losses,0
+dsk_lane_1v3,bench_no_fit_rounds_to_settle,5
+dsk_lane_1v3,bench_no_fit_valid_falls,0
+dsk_lane_1v3,bench_output_gaps,0
+dsk_lane_1v3,bench_output_gbps,425
+dsk_lane_1v3,bench_parity_errors_clean,0
+dsk_lane_1v3,bench_parity_errors_counted,64
+dsk_lane_1v3,bench_parity_errors_injected,64
+dsk_lane_1v3,bench_parity_latency_cycles,12
+dsk_lane_1v3,bench_parity_output_gaps,0
+dsk_lane_1v3,bench_parity_output_gbps,425
+dsk_lane_1v3,cell_area_um2,2383.57
+dsk_lane_1v3,core_area_um2,9400.48
+dsk_lane_1v3,die_area_um2,9629.8
+dsk_lane_1v3,excepted_endpoints,0
+dsk_lane_1v3,exceptions,4
+dsk_lane_1v3,hold_slack_ns,0.008131
+dsk_lane_1v3,period_ns,0.941
+dsk_lane_1v3,power_mw,25.5367
+dsk_lane_1v3,setup_slack_ns,0.063178
+dsk_lane_1v3,synth_cells,12873
+dsk_lane_1v3,timed_endpoints,13572
+dsk_lane_1v3,wire_length_um,99024.8
 dsk_lane_eco,bench_cycles,5681
 dsk_lane_eco,bench_latency_cycles,12
 dsk_lane_eco,bench_output_gaps,0
@@ -265,3 +340,40 @@ dsk_skew_1v2,setup_slack_ns,0.037773
 dsk_skew_1v2,synth_cells,24816
 dsk_skew_1v2,timed_endpoints,30884
 dsk_skew_1v2,wire_length_um,357080
+dsk_skew_1v3,bench_after_step_group_losses,0
+dsk_skew_1v3,bench_after_step_lost_lock_firings,0
+dsk_skew_1v3,bench_after_step_place_losses,0
+dsk_skew_1v3,bench_counters_cycles,467877
+dsk_skew_1v3,bench_counters_lane_errors_past_255,16
+dsk_skew_1v3,bench_counters_lock_losses_past_255,0
+dsk_skew_1v3,bench_counters_markers_past_255,8
+dsk_skew_1v3,bench_counters_misses_past_255,8
+dsk_skew_1v3,bench_cycles,5685
+dsk_skew_1v3,bench_latency_cycles,12
+dsk_skew_1v3,bench_no_fit_fires,0
+dsk_skew_1v3,bench_no_fit_grace_markers,7
+dsk_skew_1v3,bench_no_fit_losses,0
+dsk_skew_1v3,bench_no_fit_misphase,0
+dsk_skew_1v3,bench_no_fit_model_losses,0
+dsk_skew_1v3,bench_no_fit_rounds_to_settle,5
+dsk_skew_1v3,bench_no_fit_valid_falls,0
+dsk_skew_1v3,bench_output_gaps,0
+dsk_skew_1v3,bench_output_gbps,425
+dsk_skew_1v3,bench_parity_errors_clean,0
+dsk_skew_1v3,bench_parity_errors_counted,64
+dsk_skew_1v3,bench_parity_errors_injected,64
+dsk_skew_1v3,bench_parity_latency_cycles,12
+dsk_skew_1v3,bench_parity_output_gaps,0
+dsk_skew_1v3,bench_parity_output_gbps,425
+dsk_skew_1v3,cell_area_um2,5124.01
+dsk_skew_1v3,core_area_um2,16252.9
+dsk_skew_1v3,die_area_um2,16628.2
+dsk_skew_1v3,excepted_endpoints,0
+dsk_skew_1v3,exceptions,4
+dsk_skew_1v3,hold_slack_ns,0.006495
+dsk_skew_1v3,period_ns,0.941
+dsk_skew_1v3,power_mw,20.1012
+dsk_skew_1v3,setup_slack_ns,0.051845
+dsk_skew_1v3,synth_cells,25169
+dsk_skew_1v3,timed_endpoints,31006
+dsk_skew_1v3,wire_length_um,308932

@@ -16,16 +16,17 @@ check held back; it also stitches the parity flops into the scan chains.
 Release 1.2 lays the three levels out again from the RTL of 1.1, with the
 same function, outline and pins: minimum port budgets measured on the 1.1
 layouts, delay cells for hold, fewer repair and row-end cells, and spare
-cells at every level.
+cells at every level. Release 1.3 repairs six defects of the RTL of 1.1 with
+a third patch and lays the three levels out again from it: the search at 5
+offsets, a block write across the end of a block reset, the trigger and
+history at a firing, the history's stop, the no-fit group after a step
+(DR-23) and the event of a lost lane at a step (DR-36). It also derates the
+SRAMs' early delay under the kit's own spread and budgets the partitions'
+minimum delays in pairs that compose.
 
-![Top-level layout of release 1.2](doc/images/bowfell_dsk_1v2.png)
+![Top-level layout of release 1.3](doc/images/bowfell_dsk_1v3.png)
 
-**Status: releases 1.0 and 1.1 signed off (run r15, commit fb747e2); release 1.2 signed off (run r18, commit b729989).** One `make signoff` from a clean clone of commit b729989 gave SIGNOFF PASS on the three configurations of 1.2, and all 14 own checks passed, the byte-for-byte rebuild check of 1.0 and 1.1 included: 17 of 17 (run r18, 109.3 minutes). `make signoff-release` in the same clone then gave SIGNOFF PASS on all three with the release bars, `record` included, and `make handoff-1v2` built its 39 files (see [r18](runs/r18_release12_whole.rst)). r18's layouts are byte for byte those of run r17, whose record holds the before and after of 1.2 and how it was reached (see [r17](runs/r17_release12.rst)). The RTL is the frozen RTL of commit 6c448a0 (the freeze of 76260cd and one change for
-design review DR-21 and DR-22, see the implementation plan), with the
-parity patch (`eco/rtl.patch`, release 1.0) and the step-grace patch
-(`eco/rtl2.patch`, release 1.1) applied to copies by make. Open items,
-none of which fails a sign-off check, are below and in `signoff/pending`;
-see [runs](runs/index.rst).
+**Status: releases 1.0 and 1.1 signed off (run r15, commit fb747e2); release 1.2 signed off (run r18, commit b729989); release 1.3 signed off (run r19, commit e8d265b).** One `make signoff` from a clean clone of commit e8d265b gave SIGNOFF PASS on `dsk_lane_1v3`, `dsk_skew_1v3` and `bowfell_dsk_1v3`, and all 16 own checks passed, the rebuild check of 1.0 and 1.1 included: 19 of 19 (run r19, 155.3 minutes; see [r19](runs/r19_release13.rst)). The RTL of 1.3 is the frozen RTL of commit 6c448a0 with the parity patch (`eco/rtl.patch`, release 1.0), the step-grace patch (`eco/rtl2.patch`, release 1.1) and the repair patch (`eco/rtl3.patch`, release 1.3) applied to copies by make. Commits after e8d265b change documents, run records, the layout pictures of 1.3 and the bench of 1.3, to which commit 95a5d97 adds a case that kills lane mutant 18; that bench passed `signoff run --only lock,design,bench,coverage,mutants` on all three 1.3 configurations (run r20, recorded with r19) and was not in r19's whole sign-off. `make signoff-release` was not run for 1.3. Open items, none of which fails a sign-off check, are below and in `signoff/pending`; see [runs](runs/index.rst).
 
 ## Targets and results
 
@@ -43,35 +44,84 @@ before and after of the parity ECO ([r11](runs/r11_closure.rst),
 own check, CI's package list, documents, run records and `runs/signoff.csv`,
 which gains the rows that r17 recorded for the 1.2 configurations; r18
 recorded the same rows. Commits after b729989 change documents, run records
-and the layout pictures of 1.2 with their make target.
+and the layout pictures of 1.2 with their make target. Figures of 1.3 come
+from run r19 (a clean clone of commit e8d265b; see
+[r19](runs/r19_release13.rst)), which also rebuilt the base, 1.0 and 1.1
+byte for byte as r15 had built them.
 
-| Target (specification) | Bound | Base | Release 1.0 (parity ECO) | Release 1.1 (step grace) | Release 1.2 (laid out again) | Run |
-|---|---|---|---|---|---|---|
-| Block clock, setup at SS | 941 ps, 5% OCV, 28 ps uncertainty | lane +39.9 ps, skew +44.6 ps, top +83.0 ps | lane +33.6 ps, top +83.0 ps | lane +31.6 ps, top +45.8 ps | lane +38.0 ps, skew +37.8 ps, top +93.4 ps | sign-off r15; r17 and r18 (1.2) |
-| Hold at FF | 8 ps uncertainty, 0 ps or more | lane +10.4 ps, skew +5.2 ps, top +8.5 ps | lane +13.6 ps, top +8.5 ps | lane +13.6 ps, top +8.5 ps | lane +7.5 ps, skew +5.6 ps, top +8.4 ps | sign-off r15; r17 and r18 (1.2) |
-| Flat timing across the levels | SS and FF, both modes | SS setup +35.5, SS hold +26.2, FF hold +8.9, FF setup +235.7 ps | +34.5, +26.2, +8.9, +235.1 ps | +25.1, +26.2, +8.6, +234.2 ps | +31.4, +24.7, +7.9, +260.9 ps | `flat-timing`, r15; r17 and r18 (1.2) |
-| Latency, west pin to east pin | 13 cycles at most | 12 cycles | 12 cycles | 12 cycles | 12 cycles | bench, r15; r17 and r18 (1.2) |
-| Output rate | 425 Gb/s, no gaps | 425 Gb/s, 0 gaps | 425 Gb/s, 0 gaps | 425 Gb/s, 0 gaps | 425 Gb/s, 0 gaps | bench, r15; r17 and r18 (1.2) |
-| Parity: injected FIFO bit errors | each counted once, none on clean traffic | | 64 of 64, 0 clean | 64 of 64, 0 clean | 64 of 64, 0 clean | bench, r15; r17 and r18 (1.2) |
-| Lane at the place that fits no realign offset (`no_fit_place`) | no loss, relock, firing or fall of `dsk_valid` after the first lock | | 12 losses, 12 relocks, 3 firings (erratum) | 0, 0, 0, 0; 7 markers in step grace | 0, 0, 0, 0; 7 markers in step grace | r14 (1.0), bench r15 (1.1); r17 and r18 (1.2) |
-| Outline | about 1.4 times taller than wide | 225.07 x 306.18 um, 1.360 | the same | the same | the same | floorplan check, r15; r17 and r18 (1.2) |
-| Die area at RTL freeze (locked goals) | within 1% | lane 9,629.8, skew 16,628.2, top 68,912.5 um2 | the same | the same | the same | sign-off, r15; r17 and r18 (1.2) |
-| Utilization at RTL freeze | lane 53%, skew 48% | lane 53.09%, skew 48.22% (placed) | | | not judged: lane 54.58%, skew 48.45% placed, with the 1.1 netlist and spares | floorplan check, r15; r17 and r18 (1.2) |
-| Channels between partitions | 12 um at most | 10.80 to 11.66 um | the same | the same | the same | floorplan check, r15; r17 and r18 (1.2) |
-| SLVT share at each level | 28% at most | lane 5.95%, skew 8.78%, top 8.42% | lane 5.87% | lane 7.69% | lane 4.58%, skew 10.37%, top 8.53% | `targets-check`, r15; r17 and r18 (1.2) |
-| Static IR drop, each level's share | 1.5% | lane 0.39%, skew 0.31%, top 1.18% | lane 0.41%, top 1.19% | lane 0.42%, top 1.20% | lane 0.38%, skew 0.28%, top 1.18% | sign-off, r15; r17 and r18 (1.2) |
-| Static IR drop, levels added | 3% per rail, also at FF | 1.62% at most | 1.62% at most | 1.62% at most | 1.86% at most | `targets-check`, r15; r17 and r18 (1.2) |
-| Coverage | 90% of lines and branches | top 99.8% / 99.5%; skew 100% / 100%; lane 100% / 99.0% | lane 100% / 99.0%, top 99.8% / 99.5% | lane 100% / 99.1%, top 99.8% / 99.6% | lane 100% / 99.1%, skew 100% / 100%, top 99.8% / 99.6% | sign-off, r15; r17 and r18 (1.2) |
-| Mutants caught | 26 of 30 | lane 30, skew 29, top 28 of 30 | lane 29, top 28 of 30 | lane 29, top 28 of 30 | lane 29, skew 29, top 28 of 30 | sign-off, r15; r17 and r18 (1.2) |
-| Routing layers | M5 lane, M6 skew, M7 top | as specified | as specified | as specified | as specified | sign-off routing, r15; r17 and r18 (1.2) |
-| Cells, synthesis | plan 19,000 / 22,000 / 11,000, corrected to the measured size | 12,009 / 24,816 / 9,963 | lane 12,423 | lane 12,802 | the netlists of 1.1 | synthesis, r15; r17 and r18 (1.2) |
-| Cells, routed without fill | | 16,091 / 38,914 / 20,978 | lane 16,378 | lane 16,915 | 16,186 / 33,984 / 17,582 | `make cell-classes` (r13), targets-check (r15); r17 and r18 (1.2) |
-| Scan chains of a lane partition | every flop in a chain | 756 / 757 / 757 / 757 | 9 flops in no chain | 756 / 757 / 758 / 765, all 23 chains flushed | 759 / 759 / 759 / 759, all 23 chains flushed | `scan-shift-sim`, r15; r17 and r18 (1.2) |
-| Hold buffers in the placed design, four lane copies counted | 3,650 at most (1.2) | | | 10,956 (r16) | 2,297 | `targets-check`, r17 and r18 |
-| Top power at the sign-off workload | 125.4 mW at most (1.2) | | | 126.44 mW | 124.47 mW | sign-off goal, r17 and r18 |
-| Spare cells | about 1% of each level's cells (1.2) | | | lane 9 | lane 156, skew 273, top 104 | `targets-check`, r17 and r18 |
+| Target (specification) | Bound | Base | Release 1.0 (parity ECO) | Release 1.1 (step grace) | Release 1.2 (laid out again) | Release 1.3 (repaired) | Run |
+|---|---|---|---|---|---|---|---|
+| Block clock, setup at SS | 941 ps, 5% OCV, 28 ps uncertainty | lane +39.9 ps, skew +44.6 ps, top +83.0 ps | lane +33.6 ps, top +83.0 ps | lane +31.6 ps, top +45.8 ps | lane +38.0 ps, skew +37.8 ps, top +93.4 ps | lane +63.2 ps, skew +51.8 ps, top +113.9 ps (estimates through the SRAMs) | sign-off r15; r17 and r18 (1.2); r19 (1.3) |
+| Hold at FF | 8 ps uncertainty, 0 ps or more | lane +10.4 ps, skew +5.2 ps, top +8.5 ps | lane +13.6 ps, top +8.5 ps | lane +13.6 ps, top +8.5 ps | lane +7.5 ps, skew +5.6 ps, top +8.4 ps | lane +8.1 ps, skew +6.5 ps, top +4.8 ps, with the SRAMs' early derate of 0.70 | sign-off r15; r17 and r18 (1.2); r19 (1.3) |
+| Flat timing across the levels | SS and FF, both modes | SS setup +35.5, SS hold +26.2, FF hold +8.9, FF setup +235.7 ps | +34.5, +26.2, +8.9, +235.1 ps | +25.1, +26.2, +8.6, +234.2 ps | +31.4, +24.7, +7.9, +260.9 ps | +44.7, +17.5, +5.0, +240.9 ps, with the SRAM derates of 1.3 | `flat-timing`, r15; r17 and r18 (1.2); r19 (1.3) |
+| Latency, west pin to east pin | 13 cycles at most | 12 cycles | 12 cycles | 12 cycles | 12 cycles | 12 cycles | bench, r15; r17 and r18 (1.2); r19 (1.3) |
+| Output rate | 425 Gb/s, no gaps | 425 Gb/s, 0 gaps | 425 Gb/s, 0 gaps | 425 Gb/s, 0 gaps | 425 Gb/s, 0 gaps | 425 Gb/s, 0 gaps | bench, r15; r17 and r18 (1.2); r19 (1.3) |
+| Parity: injected FIFO bit errors | each counted once, none on clean traffic | | 64 of 64, 0 clean | 64 of 64, 0 clean | 64 of 64, 0 clean | 64 of 64, 0 clean | bench, r15; r17 and r18 (1.2); r19 (1.3) |
+| Lane at the place that fits no realign offset (`no_fit_place`) | no loss, relock, firing or fall of `dsk_valid` after the first lock | | 12 losses, 12 relocks, 3 firings (erratum) | 0, 0, 0, 0; 7 markers in step grace | 0, 0, 0, 0; 7 markers in step grace | 0, 0, 0, 0; 7 markers in step grace; no-fit group after a step: 0 losses, 0 firings on lost lock | r14 (1.0), bench r15 (1.1); r17 and r18 (1.2); r19 (1.3) |
+| Outline | about 1.4 times taller than wide | 225.07 x 306.18 um, 1.360 | the same | the same | the same | the same | floorplan check, r15; r17 and r18 (1.2); r19 (1.3) |
+| Die area at RTL freeze (locked goals) | within 1% | lane 9,629.8, skew 16,628.2, top 68,912.5 um2 | the same | the same | the same | the same | sign-off, r15; r17 and r18 (1.2); r19 (1.3) |
+| Utilization at RTL freeze | lane 53%, skew 48% | lane 53.09%, skew 48.22% (placed) | | | not judged: lane 54.58%, skew 48.45% placed, with the 1.1 netlist and spares | not judged: lane 54.78%, skew 48.47% placed, with the 1.3 netlist and spares | floorplan check, r15; r17 and r18 (1.2); r19 (1.3) |
+| Channels between partitions | 12 um at most | 10.80 to 11.66 um | the same | the same | the same | the same | floorplan check, r15; r17 and r18 (1.2); r19 (1.3) |
+| SLVT share at each level | 28% at most | lane 5.95%, skew 8.78%, top 8.42% | lane 5.87% | lane 7.69% | lane 4.58%, skew 10.37%, top 8.53% | lane 6.83%, skew 8.80%, top 8.05% | `targets-check`, r15; r17 and r18 (1.2); r19 (1.3) |
+| Static IR drop, each level's share | 1.5% | lane 0.39%, skew 0.31%, top 1.18% | lane 0.41%, top 1.19% | lane 0.42%, top 1.20% | lane 0.38%, skew 0.28%, top 1.18% | lane 0.38%, skew 0.28%, top 1.18% | sign-off, r15; r17 and r18 (1.2); r19 (1.3) |
+| Static IR drop, levels added | 3% per rail, also at FF | 1.62% at most | 1.62% at most | 1.62% at most | 1.86% at most | 1.47% at most | `targets-check`, r15; r17 and r18 (1.2); r19 (1.3) |
+| Coverage | 90% of lines and branches | top 99.8% / 99.5%; skew 100% / 100%; lane 100% / 99.0% | lane 100% / 99.0%, top 99.8% / 99.5% | lane 100% / 99.1%, top 99.8% / 99.6% | lane 100% / 99.1%, skew 100% / 100%, top 99.8% / 99.6% | lane 99.3% / 97.7%, skew 100% / 100%, top 99.7% / 99.2% | sign-off, r15; r17 and r18 (1.2); r19 (1.3) |
+| Mutants caught | 26 of 30 | lane 30, skew 29, top 28 of 30 | lane 29, top 28 of 30 | lane 29, top 28 of 30 | lane 29, skew 29, top 28 of 30 | lane 28, skew 29, top 29 of 30; lane 29 with the bench of commit 95a5d97 (r20) | sign-off, r15; r17 and r18 (1.2); r19 (1.3) |
+| Routing layers | M5 lane, M6 skew, M7 top | as specified | as specified | as specified | as specified | as specified | sign-off routing, r15; r17 and r18 (1.2); r19 (1.3) |
+| Cells, synthesis | plan 19,000 / 22,000 / 11,000, corrected to the measured size | 12,009 / 24,816 / 9,963 | lane 12,423 | lane 12,802 | the netlists of 1.1 | 12,873 / 25,169 / 9,941 | synthesis, r15; r17 and r18 (1.2); r19 (1.3) |
+| Cells, routed without fill | | 16,091 / 38,914 / 20,978 | lane 16,378 | lane 16,915 | 16,186 / 33,984 / 17,582 | 16,525 / 34,037 / 17,436 | `make cell-classes` (r13), targets-check (r15); r17 and r18 (1.2); r19 (1.3) |
+| Scan chains of a lane partition | every flop in a chain | 756 / 757 / 757 / 757 | 9 flops in no chain | 756 / 757 / 758 / 765, all 23 chains flushed | 759 / 759 / 759 / 759, all 23 chains flushed | 765 / 765 / 765 / 765, all 23 chains flushed | `scan-shift-sim`, r15; r17 and r18 (1.2); r19 (1.3) |
+| Hold buffers in the placed design, four lane copies counted | 3,650 at most (1.2) | | | 10,956 (r16) | 2,297 | 2,518 | `targets-check`, r17 and r18; r19 (1.3) |
+| Top power at the sign-off workload | 125.4 mW at most (1.2) | | | 126.44 mW | 124.47 mW | 124.53 mW | sign-off goal, r17 and r18; r19 (1.3) |
+| Spare cells | about 1% of each level's cells (1.2) | | | lane 9 | lane 156, skew 273, top 104 | lane 156, skew 273, top 104 | `targets-check`, r17 and r18; r19 (1.3) |
+
+Both SRAMs have a typical view only. Every setup figure at SS through an
+SRAM, in every release, is therefore an estimate, the lane partition's read
+loop from its FIFO SRAM included: it rests on a late derate of 1.10, where
+the kit's own flip-flop takes 1.47 to 1.52 times as long at SS as at TT,
+which would make the SRAM 80 ps later. Hold through an SRAM rests on the
+typical view in releases 1.0 to 1.2 (early derate 0.90 in the lane, 0.95 in
+the measured budgets of 1.2); release 1.3 derates it to 0.70, under the
+kit's spread of 0.72 and 0.71 at FF.
 
 ## Closed and open
+
+Closed in release 1.3 (run r19 unless named):
+
+* Release 1.3 as a whole (a clean clone of commit e8d265b): one `make
+  signoff` gave SIGNOFF PASS on `dsk_lane_1v3`, `dsk_skew_1v3` and
+  `bowfell_dsk_1v3`, and all 16 own checks passed, the rebuild check of 1.0 and 1.1 included: 19 of 19.
+* Six defects of the RTL of 1.1, each mended at its cause in a third patch
+  (`eco/rtl3.patch`) and each with a case in the bench of 1.3 that fails on
+  the RTL of 1.1 for its named reason (`eco3-bench-1v1`) and passes on 1.3:
+  the search at 5 offsets, which now relocks within seven spacings after
+  every slip (`eco3-slips`, 50 of 50 slip and class pairs, least margin
+  1,108 cycles); a block write taken as `rst_n` ends after `mgmt_rst_n`,
+  which is no longer performed; a `TRIG_ARM` write in the cycle of a cause,
+  after which the history keeps recording; `TRIG_STATUS` in the cycle of
+  `trig_fire`, which no longer shows the previous firing's entry; the
+  history's stop, which no longer writes one round too many; DR-23, the
+  no-fit group just after a step, where no lane loses lock now (13 or 14
+  did); and DR-36, whose event of a lost lane is now dropped from a round
+  that closes before the loss arrives.
+* The SRAMs' early delay derated to 0.70 under the kit's own spread at FF,
+  so hold through an SRAM no longer rests on the typical view, and the
+  minimum budgets between the partitions set in pairs that compose, which
+  the generator checks and fails on the rule of 1.2 (`budgets-1v3-bad`).
+  Hold buffers rose to 2,518 against 2,297 in 1.2, within the 1.2 target of
+  3,650.
+* Every level laid out again on the outline, pins and macro places of 1.2,
+  and the netlists of every level proved equal to the RTL of 1.3
+  (`equiv-1v3`), with a changed gate found different in each.
+* The message model gains the rules of the DR-23 cure and a check that
+  finds the form on the rules of 1.1 (`messages_after_group_1v1`); `make
+  model-all` passed 50 of 50 in a copy.
+* Lane mutant 18 of r19, in the new R logic, is killed by a case added
+  after r19 (commit 95a5d97): run r20 ran the bench, coverage and mutants of
+  the three configurations with it, each passing, and caught 29 of 30 at
+  every level.
+* CI: 25 passed on a clean clone of commit 3a1a9c7 with an empty HOME, in
+  1,180 s beside r19's top.
 
 Closed in release 1.2 (run r17 unless named; run r18 gave the same figures on the same layouts):
 
@@ -151,17 +201,28 @@ notes of 1.0.
 
 Open (rows in `signoff/pending` unless named; none of them fails a sign-off check):
 
-* The utilization targets of 53% and 48% hold at the RTL freeze; the 1.2
-  lane, with the 1.1 netlist and its spares on the freeze outline, places at
-  54.58%, noted and not judged.
-
-* `no-fit-group-after-step`: step grace does not cure the form in which the
-  rest of a group lies just after the step and its earliest lane is at the
-  place (design review DR-23); the other lanes then lose lock once. No bench
-  run aims at it.
-* `miss-loss-event-at-step`: a lane that loses lock at its third missed
-  marker leaves that marker's event in a round that closes in the next three
-  cycles (DR-36); a fix needs the skew partition. No run covers it.
+* The utilization targets of 53% and 48% hold at the RTL freeze; the 1.3
+  lane, with the 1.3 netlist and its spares on the freeze outline, places at
+  54.78% (54.58% in 1.2), noted and not judged.
+* The twelve runs of the 1.3 bench took 42 to 48 s together in the sign-off
+  runs of r19, against the 40 s that the sign-off command asks for (a note,
+  not a failed check); the bench of 1.1 took 25.4 s. The runs were timed on
+  a machine shared with other runs, and no unloaded figure was taken.
+* Survivors of r19's mutant check, all within the bars: lane 18 (killed
+  since, above) and 30, lane control 95, 96 and 100; skew 3; top 12 (the
+  class of `lock-losses-past-a-byte`) and top control 90, 98, 102 and 106.
+  Lane control 100 steps the residue class, which stays 0 at 25 offsets,
+  and top control 90 takes the move of the timer out of the clear of
+  `moved_turns`, which the step two cycles later clears anyway; both are
+  argued to change no output, without a proof. The others were not
+  analysed in this release.
+* `no-fit-group-both-sides`: release 1.3, found by reasoning, no run: a
+  group with lanes on both sides of the step whose timer is moved by its
+  lane at the place keeps the phase of the lanes after the step, and the
+  lanes before it lose lock once. In the DR-23 form the skew cause can still
+  fire once, at the round that holds the group out of capacity.
+* `no-fit-group-after-step` and `miss-loss-event-at-step` (DR-23 and DR-36)
+  stay open for releases 1.0 to 1.2, which 1.3 cures.
 * `lock-losses-past-a-byte`: no sign-off run takes `LOCK_LOSSES` past 255,
   since 256 losses need 1.23 million cycles at the shortest spacing; top
   mutant 13 of 1.1 (`u_losses.count[9]` of lane 9) survives for this, and
@@ -199,9 +260,10 @@ level's modules), the four-state reset simulation and its bad input,
 synthesis of every level, placement of the lane partition with its checks
 and equivalence, early sign-off of every level, the floorplan check, and the
 run `no_fit_place` of the 1.1 bench on the RTL of 1.0, where it must fail,
-and of 1.1, the minimum budgets of 1.2 against their measured arrivals and
-the bench section of the 1.2 design descriptions, each with its bad input,
-and ends with a line `N passed, N failed`. Independent steps
+and of 1.1, the minimum budgets of 1.2 and 1.3 against their measured
+arrivals and the bench section of the 1.2 and 1.3 design descriptions, each
+with its bad input, and ends with a line `N passed, N failed`. The bench of
+1.3 and its cases on the RTL of 1.1 run in `make signoff`, not in CI. Independent steps
 run side by side on at most 14 pinned threads (`scripts/ci_steps.sh`);
 steps that write the same build files follow one another.
 
@@ -216,31 +278,39 @@ steps that write the same build files follow one another.
 | `make handoff`, `make handoff-eco`, `make handoff-eco2` | the hand-off views of the base, of release 1.0 and of release 1.1 in `build/handoff`, `build/handoff_eco` and `build/handoff_eco2` |
 | `make budget-arrivals`, `make budgets` | release 1.2: the partition pins' earliest arrivals and receivers' needs on the 1.1 layouts at FF (committed in `constraints/1v2`), and the minimum budgets written from them |
 | `make layout-1v2`, `make handoff-1v2` | release 1.2: the three levels laid out again in `build/1v2` from the 1.1 netlists, and their hand-off views in `build/handoff_1v2` |
-| `make signoff` | release 1.2: every layout product, those of 1.0 and 1.1 too, the sign-off of its three configurations, its own checks with the rebuild check of 1.0 and 1.1, and a summary |
+| `make eco3-rtl`, `make synth-eco3`, `make layout-1v3`, `make handoff-1v3` | release 1.3: the repair patch on a copy of the 1.1 RTL, the netlists of every level, the three levels laid out in `build/1v3`, and their hand-off views in `build/handoff_1v3` |
+| `make eco3-tb`, `make eco3-bench`, `make eco3-bench-1v1`, `make eco3-slips` | the bench of 1.3 (`eco/tb3.patch`), all its runs on the 1.3 RTL, its new cases on the 1.1 RTL, where each must fail, and the slip run at 5 search offsets |
+| `make budget-arrivals-1v3`, `make budgets-1v3` | release 1.3: the arrivals with the SRAM derates of 1.3 (committed in `constraints/1v3`), and the composed minimum budgets written from them |
+| `make signoff` | release 1.3: every layout product, those of 1.0 and 1.1 too, the sign-off of its three configurations, its own checks with the rebuild check of 1.0 and 1.1, and a summary |
+| `make signoff-1v2` | the whole sign-off of release 1.2 as it was signed off, logs in `build/signoff_logs_1v2` |
 | `make signoff-earlier` | the whole sign-off of the seven configurations of the base, 1.0 and 1.1 and their own checks, logs in `build/signoff_logs_earlier` |
-| `make signoff-release`, `make signoff-release-eco2` | after `make signoff`, the 1.2 configurations again with `signoff run --release`, or after `make signoff-earlier` the two of 1.1, and a summary of the verdicts |
-| `make cell-classes` | each routed level's cells and sign-off power by class, hold buffers by place and path, and repair cells by path group, for 1.1 and 1.2 |
+| `make signoff-release`, `make signoff-release-eco2` | after `make signoff`, the 1.3 configurations again with `signoff run --release`, or after `make signoff-earlier` the two of 1.1, and a summary of the verdicts |
+| `make cell-classes` | each routed level's cells and sign-off power by class, hold buffers by place and path, and repair cells by path group, for 1.1, 1.2 and 1.3 |
 | `make ci` | the CI checks |
 | `make model` | the protocol models (outside CI) |
 
 `make signoff` builds every layout product first, those of the base, 1.0
-and 1.1 too, then runs `dsk_lane_1v2` and `dsk_skew_1v2` side by side and
-`bowfell_dsk_1v2` after them, each with `--record`, and no target writes a
+and 1.1 too, then runs `dsk_lane_1v3` and `dsk_skew_1v3` side by side and
+`bowfell_dsk_1v3` after them, each with `--record`, and no target writes a
 GDS, DEF or view after the run that judges it. It ends with the project's
-own checks, for what the sign-off command does not measure. On the 1.2
-layouts these are flat timing across the levels (`flat-timing`), the SLVT
-share, IR-drop sums at SS and FF, bench figures, floorplan targets and the
-hold-buffer and spare targets (`targets-check`), the scan shift simulation
-through all 23 chains (`scan-shift-sim`) and the four-state reset
-simulation of the netlists (`reset-xsim-netlist`). For the release they are
-the equivalence of every 1.2 netlist with the 1.1 RTL (`equiv-1v2`), the
-minimum budgets (`budgets-check`), the bench section (`bench-section-check`),
-the cell classes, and `rebuild-check`, which finds the 21 netlists and DEFs
-of 1.0 and 1.1 equal byte for byte to those of run r15. Each own check has a
-`-bad` target that runs it on a bad input and passes only when the check
-fails there. The summary in `build/signoff_logs/summary.txt` fails unless
-every configuration gives SIGNOFF PASS and every own check passes.
-`make signoff-earlier` keeps the whole sign-off of 1.0 and 1.1 as it was.
+own checks, for what the sign-off command does not measure. On the 1.3
+layouts these are flat timing across the levels with the SRAM derates of
+1.3 (`flat-timing`), the SLVT share, IR-drop sums at SS and FF, bench
+figures, floorplan targets and the hold-buffer and spare targets of 1.2
+(`targets-check`), the scan shift simulation through all 23 chains
+(`scan-shift-sim`) and the four-state reset simulation of the netlists
+(`reset-xsim-netlist`). For the release they are the equivalence of every
+1.3 netlist with the 1.3 RTL (`equiv-1v3`), the new cases of the bench on
+the RTL of 1.1, where each must fail (`eco3-bench-1v1`), the slip run at 5
+search offsets (`eco3-slips`), the composed minimum budgets
+(`budgets-1v3-check`), the bench section (`bench-section-check-1v3`), the
+cell classes, and `rebuild-check`, which finds the 21 netlists and DEFs of
+1.0 and 1.1 equal byte for byte to those of run r15. Each own check has a
+`-bad` target or bad input that it must fail. The summary in
+`build/signoff_logs/summary.txt` fails unless every configuration gives
+SIGNOFF PASS and every own check passes. `make signoff-1v2` and `make
+signoff-earlier` keep the whole sign-off of 1.2, and of the base, 1.0 and
+1.1, as they were. Release 1.3 needed no ECO on the databases of 1.2.
 
 `build/` is a plain folder that make creates. Everything in it rebuilds from
 the committed files.
@@ -251,7 +321,7 @@ the committed files.
 * [Implementation plan](doc/implementation.rst), with the RTL freeze and the
   measured size, and [partition budgets](doc/budgets.rst)
 * [Integration notes](doc/integration.rst)
-* [Release notes 1.0](doc/release_notes.rst), [1.1](doc/release_notes_1_1.rst) and [1.2](doc/release_notes_1_2.rst)
+* [Release notes 1.0](doc/release_notes.rst), [1.1](doc/release_notes_1_1.rst), [1.2](doc/release_notes_1_2.rst) and [1.3](doc/release_notes_1_3.rst)
 * [Design review](doc/design_review.rst)
 * [Testbench guide](tb/README.rst) and [protocol models](model/murphi/README.rst)
 * [The parity and step-grace ECOs](eco/README.rst)
