@@ -120,8 +120,9 @@ Closed in release 1.3 (run r19 unless named):
   after r19 (commit 95a5d97): run r20 ran the bench, coverage and mutants of
   the three configurations with it, each passing, and caught 29 of 30 at
   every level.
-* CI: 25 passed on a clean clone of commit 3a1a9c7 with an empty HOME, in
-  1,180 s beside r19's top.
+* CI adds the composed budgets and the bench section of 1.3, each with its
+  bad input: 25 passed on a clean clone of commit 2b395f6 with an empty
+  HOME, in 1,120 s (and on commit 3a1a9c7 in 1,180 s beside r19's top).
 
 Closed in release 1.2 (run r17 unless named; run r18 gave the same figures on the same layouts):
 
