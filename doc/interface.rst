@@ -166,7 +166,8 @@ Registers at addresses below 0x0100 live in the ``mgmt_clk`` domain. The
 port answers them in the cycle after the edge that takes the request. After
 a block-domain access the port takes the next request only once its
 handshake is idle again, so the next ``mgmt_ack`` comes at the earliest four
-cycles after the previous one (with ``clk`` at its rated frequency). Every
+cycles after the previous one (with ``clk`` at its rated frequency and no
+block reset since the previous request). Every
 address from 0x0100 up, used or not, is served by the block-clock domain
 through a request and acknowledge handshake with two-stage synchronizers in
 each direction. Such an access takes about 4 ``mgmt_clk`` cycles with
