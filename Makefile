@@ -33,6 +33,7 @@ include tools/sim.mk
 -include flow/eco_top.mk
 -include eco/eco2.mk
 -include eco/eco3.mk
+-include eco/eco4.mk
 -include eco/bench2.mk
 -include eco/bench3.mk
 -include flow/eco2.mk

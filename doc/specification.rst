@@ -303,7 +303,8 @@ The confirming marker gives no event, and ``p`` is the phase of the round
 that its event would join. A lane takes the later cycle's phase when that
 phase puts the realigned marker word there (``o > 5p``), and the earlier
 cycle's phase otherwise. R moves while the lane stays locked only as section
-Step grace describes, for a lane at the place that fits no realign offset.
+Step grace describes, for a lane that a moved step which steps the phase
+leaves one phase behind.
 Realigned word ``n`` of the lane is the 25 stream bits starting at stream
 bit ``25n + R``. Every lane's marker of one round then starts at bit ``5p``
 of a realigned word, whichever round each lane locked in.
@@ -314,7 +315,7 @@ checks that the marker starts at bit ``5p`` of its realigned word, ``p``
 being the phase of the round that the marker's event joins, which R tells.
 If it does not, it loses lock at once (a loss of lock like any other,
 counted and judged by the trigger) and searches again, unless it is in step
-grace or takes R again at the place (section Step grace). The marker that fails the check gives no event.
+grace or one phase behind R (section Step grace). The marker that fails the check gives no event.
 A lane sends its event before it judges the marker, and its loss of lock
 reaches the skew partition three cycles later, so the lane tests the marker
 against the phase of the round that the event joins as it sends the event,
@@ -384,23 +385,25 @@ of that round, so the skew cause can fire, and it moves the timer. The
 group's next events then arrive in the round that the moved step ends. When
 that round holds an event within 540 cycles after the old step, the moved
 step steps the phase, and the lanes' copy steps two cycles before it, as at
-an ordinary step, so the group keeps its phase. A lane at the place then
-finds its next marker one phase behind its realign offset, takes R again
-from that marker, as at a confirming marker, and keeps its lock. That marker
-gives no event, and is counted as any other predicted marker. No lane of the
-group loses lock, and the next judged round holds them all. Without an event
-after the old step, as for a lone lane at the place, the moved step holds
-the phase as any other does, and the lane's next marker passes the check.
+an ordinary step, so the lanes after the old step keep their phase. Without
+an event after the old step, as for a lone lane at the place, the moved step
+holds the phase as any other does, and every lane's next marker passes the
+check.
 
-A lane takes R again in this way only while it is placed: from a confirming
-marker at the place, or from any marker in step grace, through its marker of
-phase 4, and until the first other marker that passes the misphase check. At
-every other marker that fails the check the lane loses lock, as before. When
-lanes of the group lie before the step as well, they have moved the timer at
-an earlier close, and the lane at the place stays in phase with them. A
-group with lanes on both sides of the step that is moved by the lane at the
-place keeps the phase of the lanes after the step, and the lanes before it
-lose lock once and lock again.
+A moved step that steps the phase is the only step after which the phase has
+stepped twice between two markers of a locked lane. Every lane whose previous
+marker joined the round of phase 4 that the old step closed, and whose next
+marker comes after the moved step, then finds that marker one phase behind
+its realign offset: the lanes at the place, a lane that confirmed in the step
+cycle of that round, and the lanes of the group before the old step that
+gave no event before that round. A locked lane whose marker is one phase behind R takes R again from that
+marker, as at a confirming marker, and keeps its lock. That marker gives no
+event, and is counted as any other predicted marker. No lane of the group
+loses lock, and each gives its events again from its next marker on. At
+every other marker that fails the misphase check the lane loses lock, as
+before. Lanes of the group before the step that gave an event in an earlier
+round have moved the timer at that round's close, and the lane at the place
+stays in phase with them.
 
 FIFO write
 ----------
