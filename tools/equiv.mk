@@ -197,3 +197,24 @@ equiv-1v3-bad: $(foreach level,$(V13_EQUIV_LEVELS),build/1v3/$(level)/final_bad.
 	  test "$$verdict" = different || { echo "equiv-1v3-bad: the check found no difference in $$level"; exit 1; }; \
 	done
 	@echo "equiv-1v3-bad: the check found the changed gate of every level, as it must"
+
+# Release 1.4: each level's synthesized and routed netlists against the RTL with the lock change, and a bad input of each
+# The reference of each level is the synthesis run of the RTL with all four patches.
+V14_EQUIV_LEVELS := dsk_lane dsk_skew bowfell_dsk
+
+$(foreach level,$(V14_EQUIV_LEVELS),$(eval $(call synth_netlist_equiv,build/1v4/$(level)/synth,build/1v4/$(level)/synth.v,build/eco4_synth/$(level),$(level))))
+$(foreach level,$(V14_EQUIV_LEVELS),$(eval $(call final_equiv,build/1v4/$(level)/final,build/1v4/$(level)/6_final.v,build/eco4_synth/$(level),$(level))))
+$(foreach level,$(V14_EQUIV_LEVELS),$(eval $(call gate_changed,build/1v4/$(level)/6_final_gate_changed.v,build/1v4/$(level)/6_final.v)))
+$(foreach level,$(V14_EQUIV_LEVELS),$(eval $(call final_equiv,build/1v4/$(level)/final_bad,build/1v4/$(level)/6_final_gate_changed.v,build/eco4_synth/$(level),$(level))))
+
+.PHONY: equiv-1v4 equiv-1v4-bad
+equiv-1v4: $(foreach level,$(V14_EQUIV_LEVELS),build/1v4/$(level)/synth.eqcheck.pass build/1v4/$(level)/final.eqcheck.pass)
+	@echo "equiv-1v4: the synthesized and routed netlists of every 1.4 level equivalent to the RTL of 1.4"
+
+# The check must find each level's changed gate different
+equiv-1v4-bad: $(foreach level,$(V14_EQUIV_LEVELS),build/1v4/$(level)/final_bad.eqcheck/verdict.txt)
+	@for level in $(V14_EQUIV_LEVELS); do \
+	  verdict=$$(cat build/1v4/$$level/final_bad.eqcheck/verdict.txt); echo "equiv-1v4-bad: $$level $$verdict"; \
+	  test "$$verdict" = different || { echo "equiv-1v4-bad: the check found no difference in $$level"; exit 1; }; \
+	done
+	@echo "equiv-1v4-bad: the check found the changed gate of every level, as it must"
