@@ -39,8 +39,11 @@ const
   -- when its round holds an event within the guard after the old step; false gives release 1.1
   NO_FIT_TURN : true;
 
-  -- a lane placed at the place that fits no realign offset takes R again at a marker one phase behind R
+  -- a locked lane takes R again at a marker one phase behind R
   REFIX : true;
+
+  -- only a lane placed at the place that fits no realign offset takes R again; true gives release 1.3
+  REFIX_PLACED_ONLY : false;
 
   -- falls of the deskewed output allowed once the line is calm
   CALM_FALLS : 0;
@@ -719,9 +722,9 @@ begin
       if m = LOSE then
         lose_lock(i);
       endif;
-    elsif REFIX & MISPHASE_CHECK & lane[i].placed & wrap5(q - round_phase - lane[i].realign) != 0
+    elsif REFIX & MISPHASE_CHECK & (lane[i].placed | !REFIX_PLACED_ONLY) & wrap5(q - round_phase - lane[i].realign) != 0
           & wrap5(q - round_phase + 1 - lane[i].realign) = 0 then
-      -- take R again in a placed lane one phase behind, keep its lock, and send no event
+      -- take R again in a lane one phase behind, keep its lock, and send no event
       lane[i].realign := wrap5(q - round_phase);
       lane[i].placed := false;
       after_group[i] := false;
