@@ -36,6 +36,7 @@ include tools/sim.mk
 -include eco/eco4.mk
 -include eco/bench2.mk
 -include eco/bench3.mk
+-include eco/bench4.mk
 -include flow/eco2.mk
 -include flow/eco2_top.mk
 -include flow/signoff.mk
