@@ -43,6 +43,7 @@ include tools/sim.mk
 -include flow/1v2.mk
 -include flow/1v3_budgets.mk
 -include flow/1v3.mk
+-include flow/1v4.mk
 -include flow/classes.mk
 -include model/murphi/model.mk
 
@@ -60,7 +61,8 @@ help:
 	@echo "make ci-equiv           equivalence of the placed lane partition and the RTL"
 	@echo "make ci-checks-bad      the placed checks on a broken database, which must fail"
 	@echo "make ci-equiv-bad       the equivalence check on a netlist with a changed gate, which must fail"
-	@echo "make signoff            release 1.2: every level to GDS, its three sign-off runs, its own checks with the rebuild check of 1.0 and 1.1, and a summary"
+	@echo "make signoff            release 1.4: every level to GDS, its three sign-off runs, its own checks with the rebuild check of 1.0 and 1.1, and a summary"
+	@echo "make signoff-1v3        the whole sign-off of release 1.3, logs in build/signoff_logs_1v3"
 	@echo "make signoff-earlier    the seven sign-off runs of releases 1.0 and 1.1 and their own checks, logs in build/signoff_logs_earlier"
 	@echo "make signoff-CONFIG     one whole sign-off run, on the other runs' reports as they stand: $(SIGNOFF_CONFIGS)"
 	@echo "make eco-top            the top with the changed lane partitions, its GDS merged again"
@@ -109,7 +111,7 @@ CI_LOG := build/ci
 CI_STEPS := synth place-dsk_lane ci-signoff-bowfell_dsk no-fit-place-1v0 no-fit-place $(addprefix ci-signoff-,dsk_lane dsk_skew) \
   reset-xsim reset-xsim-bad ci-checks ci-checks-bad ci-equiv ci-equiv-bad $(addprefix ci-early-,bowfell_dsk dsk_lane dsk_skew) ci-floorplan \
   budgets-check budgets-bad bench-section-check bench-section-check-bad budgets-1v3-check budgets-1v3-bad \
-  bench-section-check-1v3 bench-section-check-1v3-bad
+  bench-section-check-1v3 bench-section-check-1v3-bad bench-section-check-1v4 bench-section-check-1v4-bad
 
 # Step that each step needs
 CI_NEEDS_place-dsk_lane := synth
@@ -146,6 +148,10 @@ $(foreach step,bench-section-check bench-section-check-bad,$(eval CI_QUEUE_$(ste
 # The same checks of release 1.3: its composed budgets and the bench section of its design descriptions
 $(foreach step,budgets-1v3-check budgets-1v3-bad bench-section-check-1v3 bench-section-check-1v3-bad,$(eval CI_THREADS_$(step) := 1))
 $(foreach step,bench-section-check-1v3 bench-section-check-1v3-bad,$(eval CI_QUEUE_$(step) := designs_1v3))
+
+# The bench section of the 1.4 design descriptions
+$(foreach step,bench-section-check-1v4 bench-section-check-1v4-bad,$(eval CI_THREADS_$(step) := 1))
+$(foreach step,bench-section-check-1v4 bench-section-check-1v4-bad,$(eval CI_QUEUE_$(step) := designs_1v4))
 
 # The run no_fit_place of the step-grace bench, on the RTL of 1.0 where it must fail and of 1.1 where it must pass
 # Both builds write the patched copies in build/eco and build/eco2, so they follow one another. They start beside the

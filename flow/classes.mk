@@ -2,7 +2,7 @@
 
 CLASSES_BUILD ?= build
 CLASSES_OUT ?= $(CLASSES_BUILD)/classes
-CLASSES_RELEASES ?= 1v1 1v2 1v3
+CLASSES_RELEASES ?= 1v1 1v2 1v3 1v4
 CLASSES_PLATFORM = $(or $(LAYOUT_PLATFORM),$(FLOW_HOME)/platforms/asap7)
 CLASSES_HOLD_TARGET := 3650
 PYTHON ?= python3
@@ -20,6 +20,10 @@ CLASSES_NAME_1v3 := 1.3
 CLASSES_1v3_dsk_lane := 1v3/dsk_lane dsk_lane_1v3
 CLASSES_1v3_dsk_skew := 1v3/dsk_skew dsk_skew_1v3
 CLASSES_1v3_bowfell_dsk := 1v3/bowfell_dsk bowfell_dsk_1v3
+CLASSES_NAME_1v4 := 1.4
+CLASSES_1v4_dsk_lane := 1v4/dsk_lane dsk_lane_1v4
+CLASSES_1v4_dsk_skew := 1v4/dsk_skew dsk_skew_1v4
+CLASSES_1v4_bowfell_dsk := 1v4/bowfell_dsk bowfell_dsk_1v4
 
 CLASSES_LEVELS := dsk_lane dsk_skew bowfell_dsk
 CLASSES_PARTS := dsk_lane dsk_skew

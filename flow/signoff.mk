@@ -1,16 +1,17 @@
-# Whole sign-off of release 1.3, and of the earlier releases as targets of their own
+# Whole sign-off of release 1.4, and of the earlier releases as targets of their own
 
 SIGNOFF_JOBS ?= 4
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_CONFIGS_EARLIER := dsk_lane dsk_skew bowfell_dsk dsk_lane_eco bowfell_dsk_eco dsk_lane_eco2 bowfell_dsk_eco2
 SIGNOFF_CONFIGS_1V2 := dsk_lane_1v2 dsk_skew_1v2 bowfell_dsk_1v2
 SIGNOFF_CONFIGS_1V3 := dsk_lane_1v3 dsk_skew_1v3 bowfell_dsk_1v3
-SIGNOFF_CONFIGS := $(SIGNOFF_CONFIGS_EARLIER) $(SIGNOFF_CONFIGS_1V2) $(SIGNOFF_CONFIGS_1V3)
+SIGNOFF_CONFIGS_1V4 := dsk_lane_1v4 dsk_skew_1v4 bowfell_dsk_1v4
+SIGNOFF_CONFIGS := $(SIGNOFF_CONFIGS_EARLIER) $(SIGNOFF_CONFIGS_1V2) $(SIGNOFF_CONFIGS_1V3) $(SIGNOFF_CONFIGS_1V4)
 
 # What make signoff runs: the configurations, the groups of own checks and the folder of logs
-# The products of 1.0 and 1.1 are built too, for the rebuild check among the own checks of 1.3.
-SIGNOFF_RUN ?= $(SIGNOFF_CONFIGS_1V3)
-SIGNOFF_OWN_GROUPS ?= own-1v3 own-1v3-more
+# The products of 1.0 and 1.1 are built too, for the rebuild check among the own checks of 1.4.
+SIGNOFF_RUN ?= $(SIGNOFF_CONFIGS_1V4)
+SIGNOFF_OWN_GROUPS ?= own-1v4 own-1v4-more
 SIGNOFF_LOGS ?= build/signoff_logs
 SIGNOFF_PRODUCTS_MORE ?= $(foreach config,$(SIGNOFF_CONFIGS_EARLIER),$(SIGNOFF_READS_$(config)))
 SIGNOFF_PROGRESS := '^(PASS|FAIL|ERROR|N/A|OPEN|SIGNOFF) '
@@ -40,6 +41,11 @@ SIGNOFF_READS_dsk_lane_1v3 = layout-1v3 build/1v3/designs/dsk_lane_1v3.json eco3
 SIGNOFF_READS_dsk_skew_1v3 = layout-1v3 build/1v3/designs/dsk_skew_1v3.json eco3-rtl eco3-tb
 SIGNOFF_READS_bowfell_dsk_1v3 = layout-1v3 eco3-rtl eco3-tb
 
+# Release 1.4 likewise, with the RTL of the lock change and its bench
+SIGNOFF_READS_dsk_lane_1v4 = layout-1v4 build/1v4/designs/dsk_lane_1v4.json eco4-rtl eco4-tb
+SIGNOFF_READS_dsk_skew_1v4 = layout-1v4 build/1v4/designs/dsk_skew_1v4.json eco4-rtl eco4-tb
+SIGNOFF_READS_bowfell_dsk_1v4 = layout-1v4 eco4-rtl eco4-tb
+
 # Runs whose reports a run reads, or which it must follow
 # The top's level check reads its partitions' reports, which a partition's run empties when it starts.
 SIGNOFF_AFTER_bowfell_dsk := dsk_lane dsk_skew
@@ -49,6 +55,7 @@ SIGNOFF_AFTER_dsk_lane_eco2 := dsk_lane_eco
 SIGNOFF_AFTER_bowfell_dsk_eco2 := dsk_lane_eco2 dsk_skew
 SIGNOFF_AFTER_bowfell_dsk_1v2 := dsk_lane_1v2 dsk_skew_1v2
 SIGNOFF_AFTER_bowfell_dsk_1v3 := dsk_lane_1v3 dsk_skew_1v3
+SIGNOFF_AFTER_bowfell_dsk_1v4 := dsk_lane_1v4 dsk_skew_1v4
 
 # Own checks, each with its bad input, and those repeated on the layouts with the change
 # The targets' bench step reads the top's sign-off report, so they follow the runs.
@@ -70,8 +77,16 @@ SIGNOFF_OWN_1V3 := flat-timing targets-check scan-shift-sim reset-xsim-netlist
 SIGNOFF_OWN_1V3_MORE := equiv-1v3 equiv-1v3-bad eco3-bench-1v1 eco3-slips budgets-1v3-check budgets-1v3-bad \
   bench-section-check-1v3 bench-section-check-1v3-bad targets-recovery-bad cell-classes-1v3 rebuild-check rebuild-check-bad
 
+# Own checks of release 1.4: those of the layouts on its folder, then its equivalence, the lock change's tests on the
+# RTL of 1.3, the slip run, the budgets of 1.3 that it keeps, the bench section, the targets of 1.2, the cell classes
+# and the rebuild of 1.0 and 1.1
+SIGNOFF_OWN_1V4 := flat-timing targets-check scan-shift-sim reset-xsim-netlist
+SIGNOFF_OWN_1V4_MORE := equiv-1v4 equiv-1v4-bad eco4-bench-1v3 eco4-slips budgets-1v3-check budgets-1v3-bad \
+  bench-section-check-1v4 bench-section-check-1v4-bad targets-recovery-bad cell-classes-1v4 rebuild-check rebuild-check-bad
+
 .PHONY: signoff signoff-earlier signoff-products signoff-runs signoff-own signoff-own-eco signoff-own-eco2 signoff-own-1v2 \
-  signoff-own-1v2-more signoff-own-1v3 signoff-own-1v3-more signoff-1v2 signoff-summary signoff-release signoff-release-eco2 \
+  signoff-own-1v2-more signoff-own-1v3 signoff-own-1v3-more signoff-own-1v4 signoff-own-1v4-more signoff-1v2 signoff-1v3 \
+  signoff-summary signoff-release signoff-release-eco2 \
   $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 
 # Build every product, then run the configurations in the order of their reads, then the own checks, and judge them all
@@ -97,6 +112,11 @@ signoff-earlier:
 signoff-1v2:
 	@$(MAKE) --no-print-directory SIGNOFF_RUN="$(SIGNOFF_CONFIGS_1V2)" SIGNOFF_OWN_GROUPS="own-1v2 own-1v2-more" \
 	  SIGNOFF_LOGS=build/signoff_logs_1v2 signoff
+
+# The whole sign-off of release 1.3 as it was signed off
+signoff-1v3:
+	@$(MAKE) --no-print-directory SIGNOFF_RUN="$(SIGNOFF_CONFIGS_1V3)" SIGNOFF_OWN_GROUPS="own-1v3 own-1v3-more" \
+	  SIGNOFF_LOGS=build/signoff_logs_1v3 signoff
 
 signoff-products: $(sort $(foreach config,$(SIGNOFF_RUN),$(SIGNOFF_READS_$(config))) $(SIGNOFF_PRODUCTS_MORE))
 
@@ -200,6 +220,12 @@ signoff-own-1v3:
 signoff-own-1v3-more:
 	$(call own_checks,SIGNOFF_OWN_1V3_MORE,own_1v3_more.txt,)
 
+signoff-own-1v4:
+	$(call own_checks,SIGNOFF_OWN_1V4,own_1v4.txt,$(V14_CHECK_VARIABLES))
+
+signoff-own-1v4-more:
+	$(call own_checks,SIGNOFF_OWN_1V4_MORE,own_1v4_more.txt,)
+
 # Verdict of every configuration and result of every own check
 # A configuration with no verdict line, or a check with no result, counts as failed.
 SIGNOFF_LIST_own := SIGNOFF_OWN
@@ -209,6 +235,8 @@ SIGNOFF_LIST_own-1v2 := SIGNOFF_OWN_1V2
 SIGNOFF_LIST_own-1v2-more := SIGNOFF_OWN_1V2_MORE
 SIGNOFF_LIST_own-1v3 := SIGNOFF_OWN_1V3
 SIGNOFF_LIST_own-1v3-more := SIGNOFF_OWN_1V3_MORE
+SIGNOFF_LIST_own-1v4 := SIGNOFF_OWN_1V4
+SIGNOFF_LIST_own-1v4-more := SIGNOFF_OWN_1V4_MORE
 SIGNOFF_FILE_own := own.txt
 SIGNOFF_FILE_own-eco := own_eco.txt
 SIGNOFF_FILE_own-eco2 := own_eco2.txt
@@ -216,6 +244,8 @@ SIGNOFF_FILE_own-1v2 := own_1v2.txt
 SIGNOFF_FILE_own-1v2-more := own_1v2_more.txt
 SIGNOFF_FILE_own-1v3 := own_1v3.txt
 SIGNOFF_FILE_own-1v3-more := own_1v3_more.txt
+SIGNOFF_FILE_own-1v4 := own_1v4.txt
+SIGNOFF_FILE_own-1v4-more := own_1v4_more.txt
 SIGNOFF_LABEL_own := base
 SIGNOFF_LABEL_own-eco := with the change
 SIGNOFF_LABEL_own-eco2 := with step grace
@@ -223,6 +253,8 @@ SIGNOFF_LABEL_own-1v2 := release 1.2 layouts
 SIGNOFF_LABEL_own-1v2-more := release 1.2
 SIGNOFF_LABEL_own-1v3 := release 1.3 layouts
 SIGNOFF_LABEL_own-1v3-more := release 1.3
+SIGNOFF_LABEL_own-1v4 := release 1.4 layouts
+SIGNOFF_LABEL_own-1v4-more := release 1.4
 SIGNOFF_OWN_TOTAL = $(words $(foreach group,$(SIGNOFF_OWN_GROUPS),$($(SIGNOFF_LIST_$(group)))))
 
 signoff-summary:
