@@ -391,19 +391,20 @@ holds the phase as any other does, and every lane's next marker passes the
 check.
 
 A moved step that steps the phase is the only step after which the phase has
-stepped twice between two markers of a locked lane. Every lane whose previous
-marker joined the round of phase 4 that the old step closed, and whose next
-marker comes after the moved step, then finds that marker one phase behind
-its realign offset: the lanes at the place, a lane that confirmed in the step
-cycle of that round, and the lanes of the group before the old step that
-gave no event before that round. A locked lane whose marker is one phase behind R takes R again from that
-marker, as at a confirming marker, and keeps its lock. That marker gives no
-event, and is counted as any other predicted marker. No lane of the group
-loses lock, and each gives its events again from its next marker on. At
-every other marker that fails the misphase check the lane loses lock, as
-before. Lanes of the group before the step that gave an event in an earlier
-round have moved the timer at that round's close, and the lane at the place
-stays in phase with them.
+stepped twice between two markers of a locked lane. Every lane whose
+previous marker joined the round of phase 4 that the old step closed, and
+whose next marker comes after the moved step, then finds that marker one
+phase behind its realign offset: the lanes at the place, a lane that
+confirmed in the step cycle of that round, and the lanes of the group before
+the old step that gave no event before that round. A locked lane whose
+marker is one phase behind R takes R again from that marker, as at a
+confirming marker, and keeps its lock. That marker gives no event, and is
+counted as any other predicted marker. No lane of the group loses lock, and
+each gives its events again from its next marker on. At every other marker
+that fails the misphase check the lane loses lock, as before. Lanes of the
+group before the step that gave an event in an earlier round have moved the
+timer at that round's close, and the lane at the place stays in phase with
+them.
 
 FIFO write
 ----------

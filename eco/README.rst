@@ -227,3 +227,57 @@ Build targets
 
 Neither ``rtl/`` nor the earlier copies are written, and the builds of the
 base, 1.0, 1.1 and 1.2 stay as they were.
+
+Lock change of release 1.4
+==========================
+
+The fourth patch, ``eco/rtl4.patch``, is applied to a copy of
+``build/eco3/rtl/``. It changes the lane partition alone, keeps every port of
+``dsk_lane``, ``dsk_skew`` and ``bowfell_dsk``, and the three levels are laid
+out again from it (release 1.4). The behaviour is described in the
+Bowfell-DSK specification, section Step grace.
+
+A locked lane whose predicted marker is one phase behind its realign offset
+now takes R again from that marker and keeps its lock, whatever marker came
+before. In release 1.3 only a lane placed at the place that fits no realign
+offset could do so, and a lane that fixed R in the round of phase 4 before a
+moved step that steps the phase lost lock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change
+   * - ``rtl/dsk_am_lock.sv``
+     - takes R again at any misphase marker one phase behind R, and drops
+       the register that kept a lane placed
+   * - ``rtl/dsk_realign.sv``
+     - drops the flags of a marker at the place and of phase 4, which only
+       that register read
+   * - ``rtl/dsk_lane.sv``
+     - drops their connections
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make eco4-rtl``
+     - ``build/eco4/rtl/``, a copy of ``build/eco3/rtl/`` with
+       ``eco/rtl4.patch`` applied, and ``build/eco4/rtl.applied`` with the
+       checksums of its files
+   * - ``make synth-eco4``
+     - ``build/eco4_synth/LEVEL/synth.v`` for every level, synthesized with
+       the script and constraints of the base
+   * - ``make eco4-tb``, ``make eco4-bench``
+     - the bench of 1.4 (``eco/tb4.patch`` on a copy of the bench of 1.3)
+       and all its runs on the RTL of 1.4
+   * - ``make eco4-bench-1v3``
+     - the run that holds the new cases on the RTL of 1.3, where each must
+       fail for its named reason
+   * - ``make eco4-slips``
+     - the slip run on a copy of the RTL of 1.4 whose package sets 5 search
+       offsets
+   * - ``make layout-1v4``, ``make handoff-1v4``
+     - the three levels laid out in ``build/1v4`` with the settings and
+       constraints of 1.3, and their hand-off views in ``build/handoff_1v4``
