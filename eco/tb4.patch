@@ -67,16 +67,28 @@ diff -ruN a/tb/README.rst b/tb/README.rst
       - no lane of the group loses lock, no lost-lock cause fires besides
         the leader's, and the lane at bit 1 takes R again
     * - A loss at the place at the marker of phase 4
-@@ -267,7 +268,7 @@
- The first lane at the place of each group has R 1, which wraps to 21 when
- it takes R again, and the group after a step out of phase p takes it from
- lane place ``g_lane[(p + 3) % 4]``, so the groups of phases 0 and 4 put it
+@@ -264,13 +265,13 @@
+        and the next three rounds each write a snapshot, so the timer did
+        not move
+ 
+-The first lane at the place of each group has R 1, which wraps to 21 when
+-it takes R again, and the group after a step out of phase p takes it from
+-lane place ``g_lane[(p + 3) % 4]``, so the groups of phases 0 and 4 put it
 -on place 3. This catches mutant 18 of the sign-off mutant check on the lane
-+on place 3. The groups of release 1.4 keep this lane. This catches mutant 18 of the sign-off mutant check on the lane
- partition of release 1.3, which compares the new R with 22 in place of 20
- when it forms the R one phase behind in ``dsk_realign``, so that the lane
- loses lock.
-@@ -315,6 +316,85 @@
+-partition of release 1.3, which compares the new R with 22 in place of 20
+-when it forms the R one phase behind in ``dsk_realign``, so that the lane
+-loses lock.
++The first lane at the place of each group has R 1, which wraps to 21 when it
++takes R again, and the group after a step out of phase p takes it from lane
++place ``g_lane[(p + 3) % 4]``, so the groups of phases 0 and 4 put it on
++place 3. The groups of release 1.4 keep this lane. This catches mutant 18 of
++the sign-off mutant check on the lane partition of release 1.3, which
++compares the new R with 22 in place of 20 when it forms the R one phase
++behind in ``dsk_realign``, so that the lane loses lock.
+ 
+ A write or read has to act in one chosen ``clk`` cycle around a firing or a
+ snapshot write, but the port crosses two synchronizers and the bench cannot
+@@ -315,6 +316,84 @@
  run prints ``FIGURE slips_combinations``, the pairs of slip and residue
  reached (50 are needed), and ``FIGURE slips_least_margin_cycles``.
  
@@ -86,11 +98,11 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +Release 1.4 widens the rule by which a locked lane takes R again. Every
 +locked lane whose predicted marker starts one phase behind its R, at bit
 +``5(p - 1)`` of its realigned word (bit 20 for p = 0) for the phase p of the
-+round that its event joins, takes R again from that marker and keeps its lock, whether or
-+not it is placed. Only a moved step that steps the phase leaves a lane
-+there. The model follows this rule and counts such markers in ``retakes``.
-+``+rules=1v3`` makes it take R again for a placed lane only, as release 1.3
-+does, and only runs on the RTL of that release take it.
++round that its event joins, takes R again from that marker and keeps its
++lock, whether or not it is placed. Only a moved step that steps the phase
++leaves a lane there. The model follows this rule and counts such markers in
++``retakes``. ``+rules=1v3`` makes it take R again for a placed lane only, as
++release 1.3 does, and only runs on the RTL of that release take it.
 +
 +The cases are groups of ``no_fit_place`` built as the groups just after a
 +step of release 1.3, with one or two lanes at the place and the rest 2 to
@@ -139,30 +151,29 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +``behind_form3_losses``, the matching ``lost_lock_firings`` and
 +``valid_rise_cycles``, the latest rise in cycles after that step.
 +
-+On the RTL of release 1.3 with ``+rules=1v3`` every group of the three
-+forms fails, and ``make eco4-bench-1v3`` passes only when it does. Each
-+added lane loses lock once, at its first marker after the moved step, the
-+lost-lock cause fires once for each of them, and ``dsk_valid`` rises about
-+4.75 rounds after the step of the event of phase 4. The lanes at the place
-+and after the step keep their lock there, and the design and the model
-+agree. Form 3 fails as forms 1 and 2 do, since its lanes gave their first
-+event in the round of phase 4 and so have stepped twice by their next
-+marker. Once a lost-lock cause other than the leader's has fired in one of
-+these groups, the run stops comparing ``TRIG_STATUS`` with the model until
-+the group ends, because the run re-arms the trigger at once and a second
-+loss can fall between the design's arming and the model's.
++On the RTL of release 1.3 with ``+rules=1v3`` every group of the three forms
++fails, and ``make eco4-bench-1v3`` passes only when it does. Each added lane
++loses lock once, at its first marker after the moved step, the lost-lock
++cause fires once for each of them, and ``dsk_valid`` rises about 4.75 rounds
++after the step of the event of phase 4. The lanes at the place and after the
++step keep their lock there, and the design and the model agree. Form 3 fails
++as forms 1 and 2 do, since its lanes gave their first event in the round of
++phase 4, and the phase has stepped twice by their next marker. Once a
++lost-lock cause other than the leader's has fired in one of these groups,
++the run stops comparing ``TRIG_STATUS`` with the model until the group ends,
++because the run re-arms the trigger at once and a second loss can fall
++between the design's arming and the model's.
 +
 +To keep the time of ``no_fit_place`` (178,378 cycles in release 1.3), the
 +two cases of a lane at the place that open the run hold 8 rounds rather
 +than 20, and the plain group just after a step runs for a step out of phase
-+0 only. The
-+groups of the forms hold the plain group as well, for steps out of phases
-+1 to 4. The run now takes 178,177 cycles.
++0 only. The groups of the forms hold the plain group as well, for steps out
++of phases 1 to 4. The run now takes 178,177 cycles.
 +
  SRAM models
  -----------
  
-@@ -656,7 +736,7 @@
+@@ -656,7 +735,7 @@
         bits, on the same marker or a later one, and five lock 2 to 180
         cycles before the step of the phase-4 marker. The leader goes dark at
         the first lock and comes back before the step. From the first lock the
@@ -171,7 +182,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
         counts losses of lock (``LOCK_LOSSES`` and the model), misphase
         relocks, firings besides the leader's loss and falls of ``dsk_valid``
         for every lane but the leader, and expects none. It then checks
-@@ -665,11 +745,12 @@
+@@ -665,11 +744,12 @@
         ``no_fit_misphase``, ``no_fit_fires``, ``no_fit_valid_falls``,
         ``no_fit_rounds_to_settle`` (rounds from the first lock to the first
         good round with the lane's event, the larger case) and
@@ -189,7 +200,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
       - 3.1 s
  
  ``+test=slips +seed=16`` is a run of its own, outside the design
-@@ -1147,6 +1228,33 @@
+@@ -1147,6 +1227,33 @@
         apart from ``slips``, without a difference between the design and
         the model
  
@@ -223,7 +234,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ``+verbose`` prints the model's round closes, moves and lock changes.
  ``+max_failures=N`` prints the first N failed checks rather than 20.
  ``+restart_shift=N`` gives the model another delay from a lock to the first
-@@ -1232,6 +1340,22 @@
+@@ -1232,6 +1339,27 @@
    lock once. Its loss fires the armed trigger, which the run re-arms and
    leaves out of ``FIGURE no_fit_fires``. The firings that do count are
    those seen at the pins with any other cause or at another time.
@@ -240,9 +251,14 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +* The plain group just after a step runs only for a step out of phase 0.
 +  Steps out of phases 1 to 4 are met only in the groups of the forms, which
 +  add lanes to it.
++* The twelve runs of release 1.4 were not timed at ``-O1``. Their cycles
++  are those of release 1.3 except for ``no_fit_place``, which takes 201
++  fewer, so the 40 s is not shown met for release 1.4 either. Without
++  optimization the twelve took 336.9 s on a machine shared with other work,
++  ``no_fit_place`` 44.2 s of them.
 +* The bound of three rounds on the rise of ``dsk_valid`` in the groups of
-+  release 1.4 rests on the rises measured on the RTL of release 1.4, 3,294
-+  to 3,326 cycles after the step, and not on a rule of the specification.
++  release 1.4 rests on the rises measured on the RTL of release 1.4, at most
++  3,328 cycles after the step, and not on a rule of the specification.
  * The phase monitor checks the model's events; the design's stamps are
    seen only through the history snapshots.
  * The mutant figures above are those of the earlier code. The whole
