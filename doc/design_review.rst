@@ -264,7 +264,7 @@ Review of the step-grace change
 These cases came from a reading of the specification and the implementation
 plan with the step-grace change, worked through concrete cases. Nothing here
 was run on the RTL, the bench or the message model. The rows of DR-23 and DR-36 also
-give the cure of release 1.3 and the runs that show it.
+give the cures of releases 1.3 and 1.4 and the runs that show them.
 
 .. list-table::
    :header-rows: 1
@@ -299,12 +299,18 @@ give the cure of release 1.3 and the runs that show it.
        step steps the phase when the round it ends holds an event early in
        that round, and the lane at the place takes R again at its next
        marker, one phase behind R, and keeps its lock (third RTL patch).
+       Release 1.4 lets every locked lane one phase behind R take R again,
+       so that a lane which confirms in the step cycle of the round of phase
+       4, and lanes of the group before the step that gave no earlier event,
+       keep their lock at that moved step too (fourth RTL patch).
      - Review script at W = 1,200, with the group locked before and with the
        lane. ``test=no_fit_place`` of the 1.3 bench places the group after
        the step with one or two lanes at the place, in phases 0 to 4: 13 or
        14 lanes lose lock once on the RTL of 1.1, none on that of 1.3. The
        message model finds the form on the rules of 1.1
-       (``messages_after_group_1v1``).
+       (``messages_after_group_1v1``). The 1.4 bench adds three forms with
+       such lanes to ``no_fit_place``: each group loses one lane per added
+       lane on the RTL of 1.3 (``eco4-bench-1v3``), none on that of 1.4.
    * - DR-24
      - Lanes of one group on both sides of a step, with the lanes after the
        step locked first. The round that closes at the old step holds their

@@ -89,6 +89,54 @@ bowfell_dsk_1v3,setup_slack_ns,0.11388
 bowfell_dsk_1v3,synth_cells,9941
 bowfell_dsk_1v3,timed_endpoints,18510
 bowfell_dsk_1v3,wire_length_um,127312
+bowfell_dsk_1v4,bench_after_step_bit_one_retakes,7
+bowfell_dsk_1v4,bench_after_step_group_losses,0
+bowfell_dsk_1v4,bench_after_step_lost_lock_firings,0
+bowfell_dsk_1v4,bench_after_step_place_losses,0
+bowfell_dsk_1v4,bench_behind_form1_losses,0
+bowfell_dsk_1v4,bench_behind_form1_lost_lock_firings,0
+bowfell_dsk_1v4,bench_behind_form1_valid_rise_cycles,3305
+bowfell_dsk_1v4,bench_behind_form2_losses,0
+bowfell_dsk_1v4,bench_behind_form2_lost_lock_firings,0
+bowfell_dsk_1v4,bench_behind_form2_valid_rise_cycles,3328
+bowfell_dsk_1v4,bench_behind_form3_losses,0
+bowfell_dsk_1v4,bench_behind_form3_lost_lock_firings,0
+bowfell_dsk_1v4,bench_behind_form3_valid_rise_cycles,3323
+bowfell_dsk_1v4,bench_counters_cycles,467877
+bowfell_dsk_1v4,bench_counters_lane_errors_past_255,16
+bowfell_dsk_1v4,bench_counters_lock_losses_past_255,0
+bowfell_dsk_1v4,bench_counters_markers_past_255,8
+bowfell_dsk_1v4,bench_counters_misses_past_255,8
+bowfell_dsk_1v4,bench_cycles,5685
+bowfell_dsk_1v4,bench_latency_cycles,12
+bowfell_dsk_1v4,bench_no_fit_fires,0
+bowfell_dsk_1v4,bench_no_fit_grace_markers,7
+bowfell_dsk_1v4,bench_no_fit_losses,0
+bowfell_dsk_1v4,bench_no_fit_misphase,0
+bowfell_dsk_1v4,bench_no_fit_model_losses,0
+bowfell_dsk_1v4,bench_no_fit_rounds_to_settle,5
+bowfell_dsk_1v4,bench_no_fit_valid_falls,0
+bowfell_dsk_1v4,bench_output_gaps,0
+bowfell_dsk_1v4,bench_output_gbps,425
+bowfell_dsk_1v4,bench_parity_errors_clean,0
+bowfell_dsk_1v4,bench_parity_errors_counted,64
+bowfell_dsk_1v4,bench_parity_errors_injected,64
+bowfell_dsk_1v4,bench_parity_latency_cycles,12
+bowfell_dsk_1v4,bench_parity_output_gaps,0
+bowfell_dsk_1v4,bench_parity_output_gbps,425
+bowfell_dsk_1v4,cell_area_um2,2161.35
+bowfell_dsk_1v4,core_area_um2,67053.4
+bowfell_dsk_1v4,die_area_um2,68912.5
+bowfell_dsk_1v4,excepted_endpoints,316
+bowfell_dsk_1v4,exceptions,20
+bowfell_dsk_1v4,hold_slack_ns,0.008576
+bowfell_dsk_1v4,max_delays_ns,0.941
+bowfell_dsk_1v4,period_ns,0.941
+bowfell_dsk_1v4,power_mw,123.586
+bowfell_dsk_1v4,setup_slack_ns,0.097387
+bowfell_dsk_1v4,synth_cells,9941
+bowfell_dsk_1v4,timed_endpoints,18510
+bowfell_dsk_1v4,wire_length_um,126320
 bowfell_dsk_eco,bench_cycles,5681
 bowfell_dsk_eco,bench_latency_cycles,12
 bowfell_dsk_eco,bench_output_gaps,0
@@ -234,6 +282,53 @@ dsk_lane_1v3,setup_slack_ns,0.063178
 dsk_lane_1v3,synth_cells,12873
 dsk_lane_1v3,timed_endpoints,13572
 dsk_lane_1v3,wire_length_um,99024.8
+dsk_lane_1v4,bench_after_step_bit_one_retakes,7
+dsk_lane_1v4,bench_after_step_group_losses,0
+dsk_lane_1v4,bench_after_step_lost_lock_firings,0
+dsk_lane_1v4,bench_after_step_place_losses,0
+dsk_lane_1v4,bench_behind_form1_losses,0
+dsk_lane_1v4,bench_behind_form1_lost_lock_firings,0
+dsk_lane_1v4,bench_behind_form1_valid_rise_cycles,3305
+dsk_lane_1v4,bench_behind_form2_losses,0
+dsk_lane_1v4,bench_behind_form2_lost_lock_firings,0
+dsk_lane_1v4,bench_behind_form2_valid_rise_cycles,3328
+dsk_lane_1v4,bench_behind_form3_losses,0
+dsk_lane_1v4,bench_behind_form3_lost_lock_firings,0
+dsk_lane_1v4,bench_behind_form3_valid_rise_cycles,3323
+dsk_lane_1v4,bench_counters_cycles,467877
+dsk_lane_1v4,bench_counters_lane_errors_past_255,16
+dsk_lane_1v4,bench_counters_lock_losses_past_255,0
+dsk_lane_1v4,bench_counters_markers_past_255,8
+dsk_lane_1v4,bench_counters_misses_past_255,8
+dsk_lane_1v4,bench_cycles,5685
+dsk_lane_1v4,bench_latency_cycles,12
+dsk_lane_1v4,bench_no_fit_fires,0
+dsk_lane_1v4,bench_no_fit_grace_markers,7
+dsk_lane_1v4,bench_no_fit_losses,0
+dsk_lane_1v4,bench_no_fit_misphase,0
+dsk_lane_1v4,bench_no_fit_model_losses,0
+dsk_lane_1v4,bench_no_fit_rounds_to_settle,5
+dsk_lane_1v4,bench_no_fit_valid_falls,0
+dsk_lane_1v4,bench_output_gaps,0
+dsk_lane_1v4,bench_output_gbps,425
+dsk_lane_1v4,bench_parity_errors_clean,0
+dsk_lane_1v4,bench_parity_errors_counted,64
+dsk_lane_1v4,bench_parity_errors_injected,64
+dsk_lane_1v4,bench_parity_latency_cycles,12
+dsk_lane_1v4,bench_parity_output_gaps,0
+dsk_lane_1v4,bench_parity_output_gbps,425
+dsk_lane_1v4,cell_area_um2,2360.41
+dsk_lane_1v4,core_area_um2,9400.48
+dsk_lane_1v4,die_area_um2,9629.8
+dsk_lane_1v4,excepted_endpoints,0
+dsk_lane_1v4,exceptions,4
+dsk_lane_1v4,hold_slack_ns,0.004905
+dsk_lane_1v4,period_ns,0.941
+dsk_lane_1v4,power_mw,25.3678
+dsk_lane_1v4,setup_slack_ns,0.035796
+dsk_lane_1v4,synth_cells,12935
+dsk_lane_1v4,timed_endpoints,13524
+dsk_lane_1v4,wire_length_um,98647.2
 dsk_lane_eco,bench_cycles,5681
 dsk_lane_eco,bench_latency_cycles,12
 dsk_lane_eco,bench_output_gaps,0
@@ -377,3 +472,50 @@ dsk_skew_1v3,setup_slack_ns,0.051845
 dsk_skew_1v3,synth_cells,25169
 dsk_skew_1v3,timed_endpoints,31006
 dsk_skew_1v3,wire_length_um,308932
+dsk_skew_1v4,bench_after_step_bit_one_retakes,7
+dsk_skew_1v4,bench_after_step_group_losses,0
+dsk_skew_1v4,bench_after_step_lost_lock_firings,0
+dsk_skew_1v4,bench_after_step_place_losses,0
+dsk_skew_1v4,bench_behind_form1_losses,0
+dsk_skew_1v4,bench_behind_form1_lost_lock_firings,0
+dsk_skew_1v4,bench_behind_form1_valid_rise_cycles,3305
+dsk_skew_1v4,bench_behind_form2_losses,0
+dsk_skew_1v4,bench_behind_form2_lost_lock_firings,0
+dsk_skew_1v4,bench_behind_form2_valid_rise_cycles,3328
+dsk_skew_1v4,bench_behind_form3_losses,0
+dsk_skew_1v4,bench_behind_form3_lost_lock_firings,0
+dsk_skew_1v4,bench_behind_form3_valid_rise_cycles,3323
+dsk_skew_1v4,bench_counters_cycles,467877
+dsk_skew_1v4,bench_counters_lane_errors_past_255,16
+dsk_skew_1v4,bench_counters_lock_losses_past_255,0
+dsk_skew_1v4,bench_counters_markers_past_255,8
+dsk_skew_1v4,bench_counters_misses_past_255,8
+dsk_skew_1v4,bench_cycles,5685
+dsk_skew_1v4,bench_latency_cycles,12
+dsk_skew_1v4,bench_no_fit_fires,0
+dsk_skew_1v4,bench_no_fit_grace_markers,7
+dsk_skew_1v4,bench_no_fit_losses,0
+dsk_skew_1v4,bench_no_fit_misphase,0
+dsk_skew_1v4,bench_no_fit_model_losses,0
+dsk_skew_1v4,bench_no_fit_rounds_to_settle,5
+dsk_skew_1v4,bench_no_fit_valid_falls,0
+dsk_skew_1v4,bench_output_gaps,0
+dsk_skew_1v4,bench_output_gbps,425
+dsk_skew_1v4,bench_parity_errors_clean,0
+dsk_skew_1v4,bench_parity_errors_counted,64
+dsk_skew_1v4,bench_parity_errors_injected,64
+dsk_skew_1v4,bench_parity_latency_cycles,12
+dsk_skew_1v4,bench_parity_output_gaps,0
+dsk_skew_1v4,bench_parity_output_gbps,425
+dsk_skew_1v4,cell_area_um2,5124.01
+dsk_skew_1v4,core_area_um2,16252.9
+dsk_skew_1v4,die_area_um2,16628.2
+dsk_skew_1v4,excepted_endpoints,0
+dsk_skew_1v4,exceptions,4
+dsk_skew_1v4,hold_slack_ns,0.006495
+dsk_skew_1v4,period_ns,0.941
+dsk_skew_1v4,power_mw,20.1012
+dsk_skew_1v4,setup_slack_ns,0.051845
+dsk_skew_1v4,synth_cells,25169
+dsk_skew_1v4,timed_endpoints,31006
+dsk_skew_1v4,wire_length_um,308932
