@@ -239,6 +239,17 @@ stitched by location after the first global placement: four chains in each
 partition, two in the top's ``clk`` domain and one in its ``mgmt_clk``
 domain. Clock gates pass the clock while ``scan_en`` is 1.
 
+In release 1.4 (``flow/1v4.cfg.tcl``) the stitch also ends each chain on a
+flop that reset leaves known. It holds both resets active and the scan inputs
+at 0, leaves every other input unknown, and propagates constants through the
+netlist for up to 64 clock cycles, the shortest reset. A flop counts as known
+once its D pin is constant and every clock gate on its clock path is open. The
+last such flop in the location order is moved to the end of its chain, and
+``4_chain_ends.txt`` lists each chain's end and every scan flop left unknown.
+In the 1.4 layout the 32 flops of ``u_regs.read_word`` are the only ones
+left unknown, by design: reset leaves the read word alone. Chain 21 ended on
+one of them in the location order, so its end moved 32 places.
+
 Engineering changes
 -------------------
 

@@ -670,7 +670,9 @@ Scan
 Scan shift runs at 100 MHz on both clocks with ``scan_en`` and ``scan_mode``
 at 1. There are 23 chains: 4 per lane partition, 4 in the skew partition, 2
 in the top's block-clock domain and 1 in its ``mgmt_clk`` domain. No chain
-mixes clocks and none ends on a synchronizer's first stage. Clock gates are
+mixes clocks and none ends on a synchronizer's first stage. In release 1.4
+every chain also ends on a flop that reset sets, so that ``scan_out`` is known
+after reset whichever flop the location order puts last. Clock gates are
 ASAP7 ``ICGx*`` cells behind ``dsk_clock_gate`` with their test enable on
 ``scan_en``. The scan flops are swapped in and the chains stitched by the
 layout flow; the RTL declares the scan ports and ties their outputs low.

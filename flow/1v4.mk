@@ -3,7 +3,8 @@
 V14 := build/1v4
 V14_LEVELS := dsk_lane dsk_skew bowfell_dsk
 V14_PARTITIONS := dsk_lane dsk_skew
-V14_MAKE = $(MAKE) --no-print-directory LAYOUT_BUILD=$(V14) LAYOUT_SETTINGS=$(V13_SETTINGS)
+V14_SETTINGS := flow/1v4.cfg.tcl
+V14_MAKE = $(MAKE) --no-print-directory LAYOUT_BUILD=$(V14) LAYOUT_SETTINGS=$(V14_SETTINGS)
 
 .PHONY: layout-1v4 place-1v4 cts-1v4 groute-1v4 readme-picture-1v4 handoff-1v4
 
@@ -15,8 +16,12 @@ $(foreach level,$(V14_LEVELS),$(eval $(V14)/$(level)/synth.v: $(ECO4_SYNTH)/$(le
 $(foreach part,$(V14_PARTITIONS),$(eval $(V14)/$(part)/1_area.tcl: build/$(part)/1_area.tcl ; \
   @mkdir -p $$(@D); cmp -s $$< $$@ || { cp $$< $$@; echo "1v4: $$@ copied from $$<"; }))
 
-# Redo every stage of a level when the settings or constraints of 1.3 change
-$(foreach level,$(V14_LEVELS),$(foreach stage,$(V13_STAGES),$(eval $(V14)/$(level)/$(stage): $(V13_SETTINGS) $(V12_SETTINGS) $(V13_SDC_$(level)))))
+# Redo every stage of a level when the settings of 1.4, or the settings or constraints of 1.3, change
+$(foreach level,$(V14_LEVELS),$(foreach stage,$(V13_STAGES),$(eval $(V14)/$(level)/$(stage): $(V14_SETTINGS) $(V13_SETTINGS) $(V12_SETTINGS) $(V13_SDC_$(level)))))
+
+# The chain ends that the scan stitch writes beside its database
+$(V14)/%/4_chain_ends.txt: $(V14)/%/4_stitched.odb
+	@test -f $@ || { echo "1v4: no $@ beside $<"; exit 1; }
 
 V14_INPUTS := $(foreach level,$(V14_LEVELS),$(V14)/$(level)/synth.v) $(foreach part,$(V14_PARTITIONS),$(V14)/$(part)/1_area.tcl)
 

@@ -102,6 +102,96 @@ proc is_first_stage {inst} {
   return [regexp {(^|[./])stage1($|[^0-9A-Za-z])} [$inst getName]]
 }
 
+# Flops that reset leaves known, where the level asks that every chain end on one
+# Both resets are held active and the scan inputs off, with every other input unknown. A flop is known once its D pin is
+# constant and each clock gate on its clock path is open; its output is then held at that value, and the search goes on
+# for as many clock cycles as the shortest reset lasts. Flops behind a partition's pins count as unknown.
+set reset_known {}
+set chain_end_reset [expr {[info exists chain_end_reset] && $chain_end_reset}]
+if {$chain_end_reset} {
+  read_timing_libraries
+  set held {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] eq "INPUT" && ([string match *rst_n $name] || $name in {scan_en scan_mode})} {
+      set_case_analysis 0 [get_ports $name]
+      lappend held $name
+    }
+  }
+  if {[lsearch -glob $held *rst_n] < 0} {
+    error "chain ends: $level has no reset input to hold"
+  }
+  proc pin_value {inst pin} {
+    set sta_pin [sta::find_pin "[$inst getName]/$pin"]
+    if {$sta_pin eq "NULL" || $sta_pin eq {}} {
+      error "chain ends: no pin $pin on [$inst getName]"
+    }
+    return [sta::pin_sim_logic_value $sta_pin]
+  }
+  # A clock path passes buffers, inverters and open clock gates only
+  proc clock_open {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+      set driver {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq {}} {
+        return 1
+      }
+      set master [[$driver getMaster] getName]
+      if {[string match ICG* $master]} {
+        if {[pin_value $driver ENA] ne "1" && [pin_value $driver SE] ne "1"} {
+          return 0
+        }
+        set net [[$driver findITerm CLK] getNet]
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        set net [[$driver findITerm A] getNet]
+      } else {
+        return 0
+      }
+    }
+    return 0
+  }
+  set scan_flops [lmap flop [concat {*}[dict values $flops_of]] {lindex $flop 0}]
+  set reset_cycles 64
+  for {set cycle 0} {$cycle < $reset_cycles} {incr cycle} {
+    set settled {}
+    foreach inst $scan_flops {
+      if {[dict exists $reset_known $inst]} {
+        continue
+      }
+      set value [pin_value $inst D]
+      if {$value in {0 1} && [clock_open $inst]} {
+        lappend settled $inst $value
+      }
+    }
+    if {$settled eq {}} {
+      break
+    }
+    foreach {inst value} $settled {
+      dict set reset_known $inst $value
+      set_case_analysis [expr {1 - $value}] [sta::find_pin "[$inst getName]/QN"]
+    }
+  }
+  set unknown {}
+  foreach inst $scan_flops {
+    if {![dict exists $reset_known $inst]} {
+      lappend unknown [$inst getName]
+    }
+  }
+  set ends [open [file join $build_dir 4_chain_ends.txt] w]
+  puts $ends "# Scan chain ends of $level, written by flow/scan_stitch.tcl"
+  puts $ends "held at 0: $held"
+  puts $ends "scan flops [llength $scan_flops], known after reset [dict size $reset_known] within $cycle cycles, unknown [llength $unknown]"
+  foreach name [lsort $unknown] {
+    puts $ends "unknown $name"
+  }
+  puts "Scan stitch: [dict size $reset_known] of [llength $scan_flops] scan flops known after reset, [llength $unknown] unknown"
+}
+
 proc net_of_output {inst} {
   set iterm [$inst findITerm QN]
   if {[$iterm getNet] eq "NULL"} {
@@ -149,9 +239,19 @@ dict for {clock bits} $chains_of {
     }
     set insts [lmap flop $path {lindex $flop 0}]
     set last [expr {[llength $insts] - 1}]
-    for {set j $last} {$j > 0 && [is_first_stage [lindex $insts $j]]} {incr j -1} {}
-    if {[is_first_stage [lindex $insts $j]]} {
-      error "chain $bit holds only synchronizer first stages"
+    if {$chain_end_reset} {
+      # End the chain on the last flop in path order that reset leaves known and that is no synchronizer's first stage
+      for {set j $last} {$j > 0 && ([is_first_stage [lindex $insts $j]] || ![dict exists $reset_known [lindex $insts $j]])} {incr j -1} {}
+      set end [lindex $insts $j]
+      if {[is_first_stage $end] || ![dict exists $reset_known $end]} {
+        error "chain $bit holds no flop that reset leaves known"
+      }
+      puts $ends "chain $bit end [$end getName] value [dict get $reset_known $end] moved from [expr {$last - $j}] places before the end"
+    } else {
+      for {set j $last} {$j > 0 && [is_first_stage [lindex $insts $j]]} {incr j -1} {}
+      if {[is_first_stage [lindex $insts $j]]} {
+        error "chain $bit holds only synchronizer first stages"
+      }
     }
     set insts [concat [lreplace $insts $j $j] [list [lindex $insts $j]]]
 
@@ -186,4 +286,7 @@ dict for {clock bits} $chains_of {
   }
 }
 close $report
+if {$chain_end_reset} {
+  close $ends
+}
 save_stage 4_stitched

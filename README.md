@@ -26,7 +26,7 @@ minimum delays in pairs that compose.
 
 ![Top-level layout of release 1.3](doc/images/bowfell_dsk_1v3.png)
 
-**Release 1.4 (run r21, a clean clone of commit 45b9da8): not signed off, 18 of 19.** One `make signoff SIGNOFF_JOBS=7` gave SIGNOFF PASS on `dsk_lane_1v4`, `dsk_skew_1v4` and `bowfell_dsk_1v4` and passed 15 of the 16 own checks in 162.3 minutes; the own check `reset-xsim-netlist` failed: in the four-state reset simulation of the 1.4 netlists, `scan_out[1]` to `scan_out[3]` of the lane partition stay unknown after reset, because the scan stitch by location now ends those chains on enable flops without reset (`u_lane_id.decoded`, `u_lane_id.field`, `u_search.mismatch`) that keep X until the first accepted marker. It needs a stitch that ends no chain on such a flop and a new layout and sign-off, which did not fit this run. Release 1.4 (`eco/rtl4.patch`) lets every locked lane one phase behind R take R again; `eco4-bench-1v3` shows its three forms failing on the RTL of 1.3 (six groups), and on 1.4 they lose no lock. r21 figures: setup at SS lane +35.8, skew +51.8, top +97.4 ps; hold at FF +4.9 / +6.5 / +8.6 ps; flat +29.8 / +17.5 / +7.0 / +244.0 ps; hold buffers 2,472; top power 123.59 mW; mutants 30 / 29 / 29 of 30; coverage lane 99.3 / 97.5%, top 99.7 / 99.2%; IR levels added 1.67% at most. The README's table below still gives releases up to 1.3. CI passed 27 of 27 on a clean clone of commit 23c4405 (1,276 s, beside r21).
+**Release 1.4 (run r21, a clean clone of commit 45b9da8): not signed off, 18 of 19.** One `make signoff SIGNOFF_JOBS=7` gave SIGNOFF PASS on `dsk_lane_1v4`, `dsk_skew_1v4` and `bowfell_dsk_1v4` and passed 15 of the 16 own checks in 162.3 minutes; the own check `reset-xsim-netlist` failed: in the four-state reset simulation of the 1.4 netlists, the top's `scan_out[21]` stays unknown after reset, because the scan stitch by location ended the top's chain 21 on `u_regs.read_word[2]`, which reset leaves alone by design. The stitch of 1.4 now ends every chain on a flop that reset sets; the new layout needs a whole sign-off. Release 1.4 (`eco/rtl4.patch`) lets every locked lane one phase behind R take R again; `eco4-bench-1v3` shows its three forms failing on the RTL of 1.3 (six groups), and on 1.4 they lose no lock. r21 figures: setup at SS lane +35.8, skew +51.8, top +97.4 ps; hold at FF +4.9 / +6.5 / +8.6 ps; flat +29.8 / +17.5 / +7.0 / +244.0 ps; hold buffers 2,472; top power 123.59 mW; mutants 30 / 29 / 29 of 30; coverage lane 99.3 / 97.5%, top 99.7 / 99.2%; IR levels added 1.67% at most. The README's table below still gives releases up to 1.3. CI passed 27 of 27 on a clean clone of commit 23c4405 (1,276 s, beside r21).
 
 **Status: releases 1.0 and 1.1 signed off (run r15, commit fb747e2); release 1.2 signed off (run r18, commit b729989); release 1.3 signed off (run r19, commit e8d265b).** One `make signoff` from a clean clone of commit e8d265b gave SIGNOFF PASS on `dsk_lane_1v3`, `dsk_skew_1v3` and `bowfell_dsk_1v3`, and all 16 own checks passed, the rebuild check of 1.0 and 1.1 included: 19 of 19 (run r19, 155.3 minutes; see [r19](runs/r19_release13.rst)). The RTL of 1.3 is the frozen RTL of commit 6c448a0 with the parity patch (`eco/rtl.patch`, release 1.0), the step-grace patch (`eco/rtl2.patch`, release 1.1) and the repair patch (`eco/rtl3.patch`, release 1.3) applied to copies by make. Commits after e8d265b change documents, run records, the layout pictures of 1.3 and the bench of 1.3, to which commit 95a5d97 adds a case that kills lane mutant 18; that bench passed `signoff run --only lock,design,bench,coverage,mutants` on all three 1.3 configurations (run r20, recorded with r19) and was not in r19's whole sign-off. `make signoff-release` was not run for 1.3. Open items, none of which fails a sign-off check, are below and in `signoff/pending`; see [runs](runs/index.rst).
 
