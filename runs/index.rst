@@ -519,3 +519,36 @@ judged only once a tree exists. Area is the standard-cell area in um2.
      - 0
      - 17,436
      - :doc:`r19_release13`
+   * - r21
+     - 45b9da8
+     - ``dsk_lane_1v4``
+     - one ``make signoff`` from a clean clone, SIGNOFF PASS; release 1.4, laid out again from the RTL with the lock change
+     - +35.8
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 16,346
+     - :doc:`r21_release14_first`
+   * - r21
+     - 45b9da8
+     - ``dsk_skew_1v4``
+     - one ``make signoff`` from a clean clone, SIGNOFF PASS; the layout of 1.3, byte for byte
+     - +51.8
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 34,037
+     - :doc:`r21_release14_first`
+   * - r21
+     - 45b9da8
+     - ``bowfell_dsk_1v4``
+     - one ``make signoff`` from a clean clone, SIGNOFF PASS; 15 of 16 own checks passed, ``reset-xsim-netlist`` failed on the top's ``scan_out[21]``
+     - +97.4
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 17,344
+     - :doc:`r21_release14_first`
