@@ -552,3 +552,36 @@ judged only once a tree exists. Area is the standard-cell area in um2.
      - 0
      - 17,344
      - :doc:`r21_release14_first`
+   * - r22
+     - e539484
+     - ``dsk_lane_1v4``
+     - one ``make signoff`` from a clean clone, SIGNOFF PASS; release 1.4 with the chain-end rule, the lane layout of r21 byte for byte
+     - +35.8
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 16,346
+     - :doc:`r22_release14`
+   * - r22
+     - e539484
+     - ``dsk_skew_1v4``
+     - one ``make signoff`` from a clean clone, SIGNOFF PASS; the layout of 1.3 and r21, byte for byte
+     - +51.8
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 34,037
+     - :doc:`r22_release14`
+   * - r22
+     - e539484
+     - ``bowfell_dsk_1v4``
+     - one ``make signoff`` from a clean clone, SIGNOFF PASS; chain 21 ends on a flop that reset sets; 16 of 16 own checks passed, 19 of 19 in all
+     - +127.6
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 17,397
+     - :doc:`r22_release14`

@@ -124,19 +124,19 @@ bowfell_dsk_1v4,bench_parity_errors_injected,64
 bowfell_dsk_1v4,bench_parity_latency_cycles,12
 bowfell_dsk_1v4,bench_parity_output_gaps,0
 bowfell_dsk_1v4,bench_parity_output_gbps,425
-bowfell_dsk_1v4,cell_area_um2,2161.35
+bowfell_dsk_1v4,cell_area_um2,2165.65
 bowfell_dsk_1v4,core_area_um2,67053.4
 bowfell_dsk_1v4,die_area_um2,68912.5
 bowfell_dsk_1v4,excepted_endpoints,316
 bowfell_dsk_1v4,exceptions,20
-bowfell_dsk_1v4,hold_slack_ns,0.008576
+bowfell_dsk_1v4,hold_slack_ns,0.009335
 bowfell_dsk_1v4,max_delays_ns,0.941
 bowfell_dsk_1v4,period_ns,0.941
-bowfell_dsk_1v4,power_mw,123.586
-bowfell_dsk_1v4,setup_slack_ns,0.097387
+bowfell_dsk_1v4,power_mw,123.731
+bowfell_dsk_1v4,setup_slack_ns,0.127638
 bowfell_dsk_1v4,synth_cells,9941
 bowfell_dsk_1v4,timed_endpoints,18510
-bowfell_dsk_1v4,wire_length_um,126320
+bowfell_dsk_1v4,wire_length_um,126847
 bowfell_dsk_eco,bench_cycles,5681
 bowfell_dsk_eco,bench_latency_cycles,12
 bowfell_dsk_eco,bench_output_gaps,0

@@ -22,13 +22,15 @@ offsets, a block write across the end of a block reset, the trigger and
 history at a firing, the history's stop, the no-fit group after a step
 (DR-23) and the event of a lost lane at a step (DR-36). It also derates the
 SRAMs' early delay under the kit's own spread and budgets the partitions'
-minimum delays in pairs that compose.
+minimum delays in pairs that compose. Release 1.4 changes one rule of the
+lane partition's lock, so that every lane of a group keeps its lock at the
+moved step that a lane at the place that fits no realign offset causes
+(`no-fit-group-both-sides`), and lays the three levels out again from it;
+its scan stitch ends every chain on a flop that reset sets.
 
-![Top-level layout of release 1.3](doc/images/bowfell_dsk_1v3.png)
+![Top-level layout of release 1.4](doc/images/bowfell_dsk_1v4.png)
 
-**Release 1.4 (run r21, a clean clone of commit 45b9da8): not signed off, 18 of 19.** One `make signoff SIGNOFF_JOBS=7` gave SIGNOFF PASS on `dsk_lane_1v4`, `dsk_skew_1v4` and `bowfell_dsk_1v4` and passed 15 of the 16 own checks in 162.3 minutes; the own check `reset-xsim-netlist` failed: in the four-state reset simulation of the 1.4 netlists, the top's `scan_out[21]` stays unknown after reset, because the scan stitch by location ended the top's chain 21 on `u_regs.read_word[2]`, which reset leaves alone by design. The stitch of 1.4 now ends every chain on a flop that reset sets; the new layout needs a whole sign-off. Release 1.4 (`eco/rtl4.patch`) lets every locked lane one phase behind R take R again; `eco4-bench-1v3` shows its three forms failing on the RTL of 1.3 (six groups), and on 1.4 they lose no lock. r21 figures: setup at SS lane +35.8, skew +51.8, top +97.4 ps; hold at FF +4.9 / +6.5 / +8.6 ps; flat +29.8 / +17.5 / +7.0 / +244.0 ps; hold buffers 2,472; top power 123.59 mW; mutants 30 / 29 / 29 of 30; coverage lane 99.3 / 97.5%, top 99.7 / 99.2%; IR levels added 1.67% at most. The README's table below still gives releases up to 1.3. CI passed 27 of 27 on a clean clone of commit 23c4405 (1,276 s, beside r21).
-
-**Status: releases 1.0 and 1.1 signed off (run r15, commit fb747e2); release 1.2 signed off (run r18, commit b729989); release 1.3 signed off (run r19, commit e8d265b).** One `make signoff` from a clean clone of commit e8d265b gave SIGNOFF PASS on `dsk_lane_1v3`, `dsk_skew_1v3` and `bowfell_dsk_1v3`, and all 16 own checks passed, the rebuild check of 1.0 and 1.1 included: 19 of 19 (run r19, 155.3 minutes; see [r19](runs/r19_release13.rst)). The RTL of 1.3 is the frozen RTL of commit 6c448a0 with the parity patch (`eco/rtl.patch`, release 1.0), the step-grace patch (`eco/rtl2.patch`, release 1.1) and the repair patch (`eco/rtl3.patch`, release 1.3) applied to copies by make. Commits after e8d265b change documents, run records, the layout pictures of 1.3 and the bench of 1.3, to which commit 95a5d97 adds a case that kills lane mutant 18; that bench passed `signoff run --only lock,design,bench,coverage,mutants` on all three 1.3 configurations (run r20, recorded with r19) and was not in r19's whole sign-off. `make signoff-release` was not run for 1.3. Open items, none of which fails a sign-off check, are below and in `signoff/pending`; see [runs](runs/index.rst).
+**Status: releases 1.0 and 1.1 signed off (run r15, commit fb747e2); release 1.2 signed off (run r18, commit b729989); release 1.3 signed off (run r19, commit e8d265b); release 1.4 signed off (run r22, commit e539484).** One `make signoff SIGNOFF_JOBS=7` from a clean clone of commit e539484 gave SIGNOFF PASS on `dsk_lane_1v4`, `dsk_skew_1v4` and `bowfell_dsk_1v4`, and all 16 own checks passed, the four-state reset check and the rebuild check of 1.0 and 1.1 included: 19 of 19 (run r22, 156.1 minutes; see [r22](runs/r22_release14.rst)). The RTL of 1.4 is the frozen RTL of commit 6c448a0 with the parity patch (`eco/rtl.patch`, release 1.0), the step-grace patch (`eco/rtl2.patch`, release 1.1), the repair patch (`eco/rtl3.patch`, release 1.3) and the lock change (`eco/rtl4.patch`, release 1.4) applied to copies by make. Commits after e539484 change documents, run records, the tool notes, the layout pictures of 1.4 and `runs/signoff.csv`, which gains the rows that r22 recorded. `make signoff-release` was not run for 1.4. Open items, none of which fails a sign-off check, are below and in `signoff/pending`; see [runs](runs/index.rst).
 
 ## Targets and results
 
@@ -49,33 +51,35 @@ recorded the same rows. Commits after b729989 change documents, run records
 and the layout pictures of 1.2 with their make target. Figures of 1.3 come
 from run r19 (a clean clone of commit e8d265b; see
 [r19](runs/r19_release13.rst)), which also rebuilt the base, 1.0 and 1.1
-byte for byte as r15 had built them.
+byte for byte as r15 had built them. Figures of 1.4 come from run r22 (a
+clean clone of commit e539484; see [r22](runs/r22_release14.rst)), which
+rebuilt them byte for byte too.
 
-| Target (specification) | Bound | Base | Release 1.0 (parity ECO) | Release 1.1 (step grace) | Release 1.2 (laid out again) | Release 1.3 (repaired) | Run |
-|---|---|---|---|---|---|---|---|
-| Block clock, setup at SS | 941 ps, 5% OCV, 28 ps uncertainty | lane +39.9 ps, skew +44.6 ps, top +83.0 ps | lane +33.6 ps, top +83.0 ps | lane +31.6 ps, top +45.8 ps | lane +38.0 ps, skew +37.8 ps, top +93.4 ps | lane +63.2 ps, skew +51.8 ps, top +113.9 ps (estimates through the SRAMs) | sign-off r15; r17 and r18 (1.2); r19 (1.3) |
-| Hold at FF | 8 ps uncertainty, 0 ps or more | lane +10.4 ps, skew +5.2 ps, top +8.5 ps | lane +13.6 ps, top +8.5 ps | lane +13.6 ps, top +8.5 ps | lane +7.5 ps, skew +5.6 ps, top +8.4 ps | lane +8.1 ps, skew +6.5 ps, top +4.8 ps, with the SRAMs' early derate of 0.70 | sign-off r15; r17 and r18 (1.2); r19 (1.3) |
-| Flat timing across the levels | SS and FF, both modes | SS setup +35.5, SS hold +26.2, FF hold +8.9, FF setup +235.7 ps | +34.5, +26.2, +8.9, +235.1 ps | +25.1, +26.2, +8.6, +234.2 ps | +31.4, +24.7, +7.9, +260.9 ps | +44.7, +17.5, +5.0, +240.9 ps, with the SRAM derates of 1.3 | `flat-timing`, r15; r17 and r18 (1.2); r19 (1.3) |
-| Latency, west pin to east pin | 13 cycles at most | 12 cycles | 12 cycles | 12 cycles | 12 cycles | 12 cycles | bench, r15; r17 and r18 (1.2); r19 (1.3) |
-| Output rate | 425 Gb/s, no gaps | 425 Gb/s, 0 gaps | 425 Gb/s, 0 gaps | 425 Gb/s, 0 gaps | 425 Gb/s, 0 gaps | 425 Gb/s, 0 gaps | bench, r15; r17 and r18 (1.2); r19 (1.3) |
-| Parity: injected FIFO bit errors | each counted once, none on clean traffic | | 64 of 64, 0 clean | 64 of 64, 0 clean | 64 of 64, 0 clean | 64 of 64, 0 clean | bench, r15; r17 and r18 (1.2); r19 (1.3) |
-| Lane at the place that fits no realign offset (`no_fit_place`) | no loss, relock, firing or fall of `dsk_valid` after the first lock | | 12 losses, 12 relocks, 3 firings (erratum) | 0, 0, 0, 0; 7 markers in step grace | 0, 0, 0, 0; 7 markers in step grace | 0, 0, 0, 0; 7 markers in step grace; no-fit group after a step: 0 losses, 0 firings on lost lock | r14 (1.0), bench r15 (1.1); r17 and r18 (1.2); r19 (1.3) |
-| Outline | about 1.4 times taller than wide | 225.07 x 306.18 um, 1.360 | the same | the same | the same | the same | floorplan check, r15; r17 and r18 (1.2); r19 (1.3) |
-| Die area at RTL freeze (locked goals) | within 1% | lane 9,629.8, skew 16,628.2, top 68,912.5 um2 | the same | the same | the same | the same | sign-off, r15; r17 and r18 (1.2); r19 (1.3) |
-| Utilization at RTL freeze | lane 53%, skew 48% | lane 53.09%, skew 48.22% (placed) | | | not judged: lane 54.58%, skew 48.45% placed, with the 1.1 netlist and spares | not judged: lane 54.78%, skew 48.47% placed, with the 1.3 netlist and spares | floorplan check, r15; r17 and r18 (1.2); r19 (1.3) |
-| Channels between partitions | 12 um at most | 10.80 to 11.66 um | the same | the same | the same | the same | floorplan check, r15; r17 and r18 (1.2); r19 (1.3) |
-| SLVT share at each level | 28% at most | lane 5.95%, skew 8.78%, top 8.42% | lane 5.87% | lane 7.69% | lane 4.58%, skew 10.37%, top 8.53% | lane 6.83%, skew 8.80%, top 8.05% | `targets-check`, r15; r17 and r18 (1.2); r19 (1.3) |
-| Static IR drop, each level's share | 1.5% | lane 0.39%, skew 0.31%, top 1.18% | lane 0.41%, top 1.19% | lane 0.42%, top 1.20% | lane 0.38%, skew 0.28%, top 1.18% | lane 0.38%, skew 0.28%, top 1.18% | sign-off, r15; r17 and r18 (1.2); r19 (1.3) |
-| Static IR drop, levels added | 3% per rail, also at FF | 1.62% at most | 1.62% at most | 1.62% at most | 1.86% at most | 1.47% at most | `targets-check`, r15; r17 and r18 (1.2); r19 (1.3) |
-| Coverage | 90% of lines and branches | top 99.8% / 99.5%; skew 100% / 100%; lane 100% / 99.0% | lane 100% / 99.0%, top 99.8% / 99.5% | lane 100% / 99.1%, top 99.8% / 99.6% | lane 100% / 99.1%, skew 100% / 100%, top 99.8% / 99.6% | lane 99.3% / 97.7%, skew 100% / 100%, top 99.7% / 99.2% | sign-off, r15; r17 and r18 (1.2); r19 (1.3) |
-| Mutants caught | 26 of 30 | lane 30, skew 29, top 28 of 30 | lane 29, top 28 of 30 | lane 29, top 28 of 30 | lane 29, skew 29, top 28 of 30 | lane 28, skew 29, top 29 of 30; lane 29 with the bench of commit 95a5d97 (r20) | sign-off, r15; r17 and r18 (1.2); r19 (1.3) |
-| Routing layers | M5 lane, M6 skew, M7 top | as specified | as specified | as specified | as specified | as specified | sign-off routing, r15; r17 and r18 (1.2); r19 (1.3) |
-| Cells, synthesis | plan 19,000 / 22,000 / 11,000, corrected to the measured size | 12,009 / 24,816 / 9,963 | lane 12,423 | lane 12,802 | the netlists of 1.1 | 12,873 / 25,169 / 9,941 | synthesis, r15; r17 and r18 (1.2); r19 (1.3) |
-| Cells, routed without fill | | 16,091 / 38,914 / 20,978 | lane 16,378 | lane 16,915 | 16,186 / 33,984 / 17,582 | 16,525 / 34,037 / 17,436 | `make cell-classes` (r13), targets-check (r15); r17 and r18 (1.2); r19 (1.3) |
-| Scan chains of a lane partition | every flop in a chain | 756 / 757 / 757 / 757 | 9 flops in no chain | 756 / 757 / 758 / 765, all 23 chains flushed | 759 / 759 / 759 / 759, all 23 chains flushed | 765 / 765 / 765 / 765, all 23 chains flushed | `scan-shift-sim`, r15; r17 and r18 (1.2); r19 (1.3) |
-| Hold buffers in the placed design, four lane copies counted | 3,650 at most (1.2) | | | 10,956 (r16) | 2,297 | 2,518 | `targets-check`, r17 and r18; r19 (1.3) |
-| Top power at the sign-off workload | 125.4 mW at most (1.2) | | | 126.44 mW | 124.47 mW | 124.53 mW | sign-off goal, r17 and r18; r19 (1.3) |
-| Spare cells | about 1% of each level's cells (1.2) | | | lane 9 | lane 156, skew 273, top 104 | lane 156, skew 273, top 104 | `targets-check`, r17 and r18; r19 (1.3) |
+| Target (specification) | Bound | Base | Release 1.0 (parity ECO) | Release 1.1 (step grace) | Release 1.2 (laid out again) | Release 1.3 (repaired) | Release 1.4 (lock change) | Run |
+|---|---|---|---|---|---|---|---|---|
+| Block clock, setup at SS | 941 ps, 5% OCV, 28 ps uncertainty | lane +39.9 ps, skew +44.6 ps, top +83.0 ps | lane +33.6 ps, top +83.0 ps | lane +31.6 ps, top +45.8 ps | lane +38.0 ps, skew +37.8 ps, top +93.4 ps | lane +63.2 ps, skew +51.8 ps, top +113.9 ps (estimates through the SRAMs) | lane +35.8 ps, skew +51.8 ps, top +127.6 ps | sign-off r15; r17 and r18 (1.2); r19 (1.3); r22 (1.4) |
+| Hold at FF | 8 ps uncertainty, 0 ps or more | lane +10.4 ps, skew +5.2 ps, top +8.5 ps | lane +13.6 ps, top +8.5 ps | lane +13.6 ps, top +8.5 ps | lane +7.5 ps, skew +5.6 ps, top +8.4 ps | lane +8.1 ps, skew +6.5 ps, top +4.8 ps, with the SRAMs' early derate of 0.70 | lane +4.9 ps, skew +6.5 ps, top +9.3 ps | sign-off r15; r17 and r18 (1.2); r19 (1.3); r22 (1.4) |
+| Flat timing across the levels | SS and FF, both modes | SS setup +35.5, SS hold +26.2, FF hold +8.9, FF setup +235.7 ps | +34.5, +26.2, +8.9, +235.1 ps | +25.1, +26.2, +8.6, +234.2 ps | +31.4, +24.7, +7.9, +260.9 ps | +44.7, +17.5, +5.0, +240.9 ps, with the SRAM derates of 1.3 | +29.8, +17.5, +7.0, +248.1 ps | `flat-timing`, r15; r17 and r18 (1.2); r19 (1.3); r22 (1.4) |
+| Latency, west pin to east pin | 13 cycles at most | 12 cycles | 12 cycles | 12 cycles | 12 cycles | 12 cycles | 12 cycles | bench, r15; r17 and r18 (1.2); r19 (1.3); r22 (1.4) |
+| Output rate | 425 Gb/s, no gaps | 425 Gb/s, 0 gaps | 425 Gb/s, 0 gaps | 425 Gb/s, 0 gaps | 425 Gb/s, 0 gaps | 425 Gb/s, 0 gaps | 425 Gb/s, 0 gaps | bench, r15; r17 and r18 (1.2); r19 (1.3); r22 (1.4) |
+| Parity: injected FIFO bit errors | each counted once, none on clean traffic | | 64 of 64, 0 clean | 64 of 64, 0 clean | 64 of 64, 0 clean | 64 of 64, 0 clean | 64 of 64, 0 clean | bench, r15; r17 and r18 (1.2); r19 (1.3); r22 (1.4) |
+| Lane at the place that fits no realign offset (`no_fit_place`) | no loss, relock, firing or fall of `dsk_valid` after the first lock | | 12 losses, 12 relocks, 3 firings (erratum) | 0, 0, 0, 0; 7 markers in step grace | 0, 0, 0, 0; 7 markers in step grace | 0, 0, 0, 0; 7 markers in step grace; no-fit group after a step: 0 losses, 0 firings on lost lock | 0, 0, 0, 0; 7 markers in step grace; three forms of lanes one phase behind R: 0 losses, 0 firings on lost lock | r14 (1.0), bench r15 (1.1); r17 and r18 (1.2); r19 (1.3); r22 (1.4) |
+| Outline | about 1.4 times taller than wide | 225.07 x 306.18 um, 1.360 | the same | the same | the same | the same | the same | floorplan check, r15; r17 and r18 (1.2); r19 (1.3); r22 (1.4) |
+| Die area at RTL freeze (locked goals) | within 1% | lane 9,629.8, skew 16,628.2, top 68,912.5 um2 | the same | the same | the same | the same | the same | sign-off, r15; r17 and r18 (1.2); r19 (1.3); r22 (1.4) |
+| Utilization at RTL freeze | lane 53%, skew 48% | lane 53.09%, skew 48.22% (placed) | | | not judged: lane 54.58%, skew 48.45% placed, with the 1.1 netlist and spares | not judged: lane 54.78%, skew 48.47% placed, with the 1.3 netlist and spares | not judged: lane 54.65%, skew 48.47% placed, with the 1.4 netlist and spares | floorplan check, r15; r17 and r18 (1.2); r19 (1.3); r22 (1.4) |
+| Channels between partitions | 12 um at most | 10.80 to 11.66 um | the same | the same | the same | the same | the same | floorplan check, r15; r17 and r18 (1.2); r19 (1.3); r22 (1.4) |
+| SLVT share at each level | 28% at most | lane 5.95%, skew 8.78%, top 8.42% | lane 5.87% | lane 7.69% | lane 4.58%, skew 10.37%, top 8.53% | lane 6.83%, skew 8.80%, top 8.05% | lane 5.57%, skew 8.80%, top 8.77% | `targets-check`, r15; r17 and r18 (1.2); r19 (1.3); r22 (1.4) |
+| Static IR drop, each level's share | 1.5% | lane 0.39%, skew 0.31%, top 1.18% | lane 0.41%, top 1.19% | lane 0.42%, top 1.20% | lane 0.38%, skew 0.28%, top 1.18% | lane 0.38%, skew 0.28%, top 1.18% | lane 0.28%, skew 0.28%, top 1.18% | sign-off, r15; r17 and r18 (1.2); r19 (1.3); r22 (1.4) |
+| Static IR drop, levels added | 3% per rail, also at FF | 1.62% at most | 1.62% at most | 1.62% at most | 1.86% at most | 1.47% at most | 1.54% at most | `targets-check`, r15; r17 and r18 (1.2); r19 (1.3); r22 (1.4) |
+| Coverage | 90% of lines and branches | top 99.8% / 99.5%; skew 100% / 100%; lane 100% / 99.0% | lane 100% / 99.0%, top 99.8% / 99.5% | lane 100% / 99.1%, top 99.8% / 99.6% | lane 100% / 99.1%, skew 100% / 100%, top 99.8% / 99.6% | lane 99.3% / 97.7%, skew 100% / 100%, top 99.7% / 99.2% | lane 99.3% / 97.5%, skew 100% / 100%, top 99.7% / 99.2% | sign-off, r15; r17 and r18 (1.2); r19 (1.3); r22 (1.4) |
+| Mutants caught | 26 of 30 | lane 30, skew 29, top 28 of 30 | lane 29, top 28 of 30 | lane 29, top 28 of 30 | lane 29, skew 29, top 28 of 30 | lane 28, skew 29, top 29 of 30; lane 29 with the bench of commit 95a5d97 (r20) | lane 30, skew 29, top 29 of 30 | sign-off, r15; r17 and r18 (1.2); r19 (1.3); r22 (1.4) |
+| Routing layers | M5 lane, M6 skew, M7 top | as specified | as specified | as specified | as specified | as specified | as specified | sign-off routing, r15; r17 and r18 (1.2); r19 (1.3); r22 (1.4) |
+| Cells, synthesis | plan 19,000 / 22,000 / 11,000, corrected to the measured size | 12,009 / 24,816 / 9,963 | lane 12,423 | lane 12,802 | the netlists of 1.1 | 12,873 / 25,169 / 9,941 | 12,935 / 25,169 / 9,941 | synthesis, r15; r17 and r18 (1.2); r19 (1.3); r22 (1.4) |
+| Cells, routed without fill | | 16,091 / 38,914 / 20,978 | lane 16,378 | lane 16,915 | 16,186 / 33,984 / 17,582 | 16,525 / 34,037 / 17,436 | 16,346 / 34,037 / 17,397 | `make cell-classes` (r13), targets-check (r15); r17 and r18 (1.2); r19 (1.3); r22 (1.4) |
+| Scan chains of a lane partition | every flop in a chain | 756 / 757 / 757 / 757 | 9 flops in no chain | 756 / 757 / 758 / 765, all 23 chains flushed | 759 / 759 / 759 / 759, all 23 chains flushed | 765 / 765 / 765 / 765, all 23 chains flushed | 762 / 762 / 762 / 762, all 23 chains flushed, every chain ending on a flop that reset sets | `scan-shift-sim`, r15; r17 and r18 (1.2); r19 (1.3); r22 (1.4) |
+| Hold buffers in the placed design, four lane copies counted | 3,650 at most (1.2) | | | 10,956 (r16) | 2,297 | 2,518 | 2,473 | `targets-check`, r17 and r18; r19 (1.3); r22 (1.4) |
+| Top power at the sign-off workload | 125.4 mW at most (1.2) | | | 126.44 mW | 124.47 mW | 124.53 mW | 123.73 mW | sign-off goal, r17 and r18; r19 (1.3); r22 (1.4) |
+| Spare cells | about 1% of each level's cells (1.2) | | | lane 9 | lane 156, skew 273, top 104 | lane 156, skew 273, top 104 | lane 156, skew 273, top 104 | `targets-check`, r17 and r18; r19 (1.3); r22 (1.4) |
 
 Both SRAMs have a typical view only. Every setup figure at SS through an
 SRAM, in every release, is therefore an estimate, the lane partition's read
@@ -88,6 +92,31 @@ kit's spread of 0.72 and 0.71 at FF.
 
 ## Closed and open
 
+Closed in release 1.4 (run r22 unless named):
+
+* Release 1.4 as a whole (a clean clone of commit e539484): one `make
+  signoff` gave SIGNOFF PASS on `dsk_lane_1v4`, `dsk_skew_1v4` and
+  `bowfell_dsk_1v4`, and all 16 own checks passed, the four-state reset
+  check and the rebuild check of 1.0 and 1.1 included: 19 of 19.
+* The lock change (`eco/rtl4.patch`, lane partition only, no port): every
+  locked lane whose marker is one phase behind R takes R again and keeps
+  its lock (Specification, Step grace). The bench of 1.4 adds three forms of
+  such lanes to `no_fit_place`; all six groups fail on the RTL of 1.3 for
+  their named reasons (`eco4-bench-1v3`) and lose no lock on 1.4. The slip
+  run at 5 search offsets passes 50 of 50 pairs, least margin 1,108 cycles
+  (`eco4-slips`). The message model takes the rule, and `make model-all`
+  passed 50 of 50 in a copy.
+* The three levels laid out again from the RTL of 1.4 with the settings
+  and constraints of 1.3, on the outline, pins and macro places of 1.3; the
+  skew partition's netlist and layout are those of 1.3 byte for byte. Every
+  level's synthesized and routed netlists are equivalent to the RTL of 1.4
+  (`equiv-1v4`), and a changed gate is found different in each.
+* Every scan chain of every level ends on a flop that reset sets
+  (Specification, Scan), so that `scan_out` is known after reset: the
+  stitch of 1.4 finds those flops by constant propagation and ends each
+  chain on one, and `reset-xsim-netlist` passes on the 1.4 netlists (10 of
+  10). The first whole sign-off of 1.4 (run r21, see
+  [r21](runs/r21_release14_first.rst)) is recorded with its failed check.
 Closed in release 1.3 (run r19 unless named):
 
 * Release 1.3 as a whole (a clean clone of commit e8d265b): one `make
@@ -204,26 +233,35 @@ notes of 1.0.
 
 Open (rows in `signoff/pending` unless named; none of them fails a sign-off check):
 
-* The utilization targets of 53% and 48% hold at the RTL freeze; the 1.3
-  lane, with the 1.3 netlist and its spares on the freeze outline, places at
-  54.78% (54.58% in 1.2), noted and not judged.
-* The twelve runs of the 1.3 bench took 42 to 48 s together in the sign-off
-  runs of r19, against the 40 s that the sign-off command asks for (a note,
-  not a failed check); the bench of 1.1 took 25.4 s. The runs were timed on
-  a machine shared with other runs, and no unloaded figure was taken.
-* Survivors of r19's mutant check, all within the bars: lane 18 (killed
-  since, above) and 30, lane control 95, 96 and 100; skew 3; top 12 (the
-  class of `lock-losses-past-a-byte`) and top control 90, 98, 102 and 106.
-  Lane control 100 steps the residue class, which stays 0 at 25 offsets,
-  and top control 90 takes the move of the timer out of the clear of
-  `moved_turns`, which the step two cycles later clears anyway; both are
-  argued to change no output, without a proof. The others were not
-  analysed in this release.
-* `no-fit-group-both-sides`: release 1.3, found by reasoning, no run: a
-  group with lanes on both sides of the step whose timer is moved by its
-  lane at the place keeps the phase of the lanes after the step, and the
-  lanes before it lose lock once. In the DR-23 form the skew cause can still
-  fire once, at the round that holds the group out of capacity.
+* The utilization targets of 53% and 48% hold at the RTL freeze; the 1.4
+  lane, with the 1.4 netlist and its spares on the freeze outline, places at
+  54.65% (54.78% in 1.3), noted and not judged.
+* The twelve runs of the 1.4 bench took 49 s (lane and skew
+  configurations) and 42 s (top) together in the sign-off runs of r22,
+  against the 40 s that the sign-off command asks for (a note, not a failed
+  check); the bench of 1.1 took 25.4 s. The runs were timed on a machine
+  running two sign-off runs side by side, and no unloaded figure was taken.
+* Survivors of r22's mutant check, all within the bars: lane control 94, 95
+  and 98; skew 3; top 12 (the class of `lock-losses-past-a-byte`) and top
+  control 90, 98, 102 and 106. Top control 90 takes the move of the timer
+  out of the clear of `moved_turns`, which the step two cycles later clears
+  anyway; it is argued to change no output, without a proof. The others were
+  not analysed in this release.
+* Weaknesses of the 1.4 bench: the form-2 cascade, in which lanes lost by
+  the step take others with them, was not reproduced on 1.3, where only the
+  added lanes lost lock; the `TRIG_STATUS` comparison stops in a group once
+  that group has failed; lanes 200 to 540 cycles before the step are not
+  placed.
+* The chain-end rule of 1.4 counts a flop as set by reset only where
+  constant propagation with every other input unknown proves it; the
+  four-state reset check, not the rule, judges `scan_out`.
+* `no-fit-group-both-sides`: release 1.3 only. At a moved step that steps
+  the phase, a lane at the place that confirms in the step cycle of the
+  round of phase 4, and lanes of the group before the old step that gave no
+  earlier event, are one phase behind R and lose lock once. The project's
+  bench shows it on the RTL of 1.3 (`eco4-bench-1v3`: six groups of three
+  forms, one loss and one lost-lock firing per such lane); release 1.4 keeps
+  every lane of the group locked.
 * `no-fit-group-after-step` and `miss-loss-event-at-step` (DR-23 and DR-36)
   stay open for releases 1.0 to 1.2, which 1.3 cures.
 * `lock-losses-past-a-byte`: no sign-off run takes `LOCK_LOSSES` past 255,
@@ -264,9 +302,10 @@ synthesis of every level, placement of the lane partition with its checks
 and equivalence, early sign-off of every level, the floorplan check, and the
 run `no_fit_place` of the 1.1 bench on the RTL of 1.0, where it must fail,
 and of 1.1, the minimum budgets of 1.2 and 1.3 against their measured
-arrivals and the bench section of the 1.2 and 1.3 design descriptions, each
-with its bad input, and ends with a line `N passed, N failed`. The bench of
-1.3 and its cases on the RTL of 1.1 run in `make signoff`, not in CI. Independent steps
+arrivals and the bench section of the 1.2, 1.3 and 1.4 design descriptions,
+each with its bad input, and ends with a line `N passed, N failed`. The
+benches of 1.3 and 1.4 and their cases on the earlier RTL run in `make
+signoff`, not in CI. Independent steps
 run side by side on at most 14 pinned threads (`scripts/ci_steps.sh`);
 steps that write the same build files follow one another.
 
@@ -284,36 +323,42 @@ steps that write the same build files follow one another.
 | `make eco3-rtl`, `make synth-eco3`, `make layout-1v3`, `make handoff-1v3` | release 1.3: the repair patch on a copy of the 1.1 RTL, the netlists of every level, the three levels laid out in `build/1v3`, and their hand-off views in `build/handoff_1v3` |
 | `make eco3-tb`, `make eco3-bench`, `make eco3-bench-1v1`, `make eco3-slips` | the bench of 1.3 (`eco/tb3.patch`), all its runs on the 1.3 RTL, its new cases on the 1.1 RTL, where each must fail, and the slip run at 5 search offsets |
 | `make budget-arrivals-1v3`, `make budgets-1v3` | release 1.3: the arrivals with the SRAM derates of 1.3 (committed in `constraints/1v3`), and the composed minimum budgets written from them |
-| `make signoff` | release 1.3: every layout product, those of 1.0 and 1.1 too, the sign-off of its three configurations, its own checks with the rebuild check of 1.0 and 1.1, and a summary |
-| `make signoff-1v2` | the whole sign-off of release 1.2 as it was signed off, logs in `build/signoff_logs_1v2` |
+| `make eco4-rtl`, `make synth-eco4`, `make layout-1v4`, `make handoff-1v4` | release 1.4: the lock change on a copy of the 1.3 RTL, the netlists of every level, the three levels laid out in `build/1v4` with the chain-end rule of 1.4, and their hand-off views in `build/handoff_1v4` |
+| `make eco4-tb`, `make eco4-bench`, `make eco4-bench-1v3`, `make eco4-slips` | the bench of 1.4 (`eco/tb4.patch`), all its runs on the 1.4 RTL, its new forms on the 1.3 RTL, where each group must fail, and the slip run at 5 search offsets |
+| `make signoff` | release 1.4: every layout product, those of 1.0 and 1.1 too, the sign-off of its three configurations, its own checks with the rebuild check of 1.0 and 1.1, and a summary |
+| `make signoff-1v2`, `make signoff-1v3` | the whole sign-off of release 1.2 or 1.3 as it was signed off, logs in `build/signoff_logs_1v2` or `build/signoff_logs_1v3` |
 | `make signoff-earlier` | the whole sign-off of the seven configurations of the base, 1.0 and 1.1 and their own checks, logs in `build/signoff_logs_earlier` |
-| `make signoff-release`, `make signoff-release-eco2` | after `make signoff`, the 1.3 configurations again with `signoff run --release`, or after `make signoff-earlier` the two of 1.1, and a summary of the verdicts |
-| `make cell-classes` | each routed level's cells and sign-off power by class, hold buffers by place and path, and repair cells by path group, for 1.1, 1.2 and 1.3 |
+| `make signoff-release`, `make signoff-release-eco2` | after `make signoff`, the 1.4 configurations again with `signoff run --release`, or after `make signoff-earlier` the two of 1.1, and a summary of the verdicts |
+| `make cell-classes` | each routed level's cells and sign-off power by class, hold buffers by place and path, and repair cells by path group, for 1.1, 1.2, 1.3 and 1.4 |
 | `make ci` | the CI checks |
 | `make model` | the protocol models (outside CI) |
 
 `make signoff` builds every layout product first, those of the base, 1.0
-and 1.1 too, then runs `dsk_lane_1v3` and `dsk_skew_1v3` side by side and
-`bowfell_dsk_1v3` after them, each with `--record`, and no target writes a
+and 1.1 too, then runs `dsk_lane_1v4` and `dsk_skew_1v4` side by side and
+`bowfell_dsk_1v4` after them, each with `--record`, and no target writes a
 GDS, DEF or view after the run that judges it. It ends with the project's
-own checks, for what the sign-off command does not measure. On the 1.3
+own checks, for what the sign-off command does not measure. On the 1.4
 layouts these are flat timing across the levels with the SRAM derates of
 1.3 (`flat-timing`), the SLVT share, IR-drop sums at SS and FF, bench
 figures, floorplan targets and the hold-buffer and spare targets of 1.2
 (`targets-check`), the scan shift simulation through all 23 chains
 (`scan-shift-sim`) and the four-state reset simulation of the netlists
 (`reset-xsim-netlist`). For the release they are the equivalence of every
-1.3 netlist with the 1.3 RTL (`equiv-1v3`), the new cases of the bench on
-the RTL of 1.1, where each must fail (`eco3-bench-1v1`), the slip run at 5
-search offsets (`eco3-slips`), the composed minimum budgets
-(`budgets-1v3-check`), the bench section (`bench-section-check-1v3`), the
-cell classes, and `rebuild-check`, which finds the 21 netlists and DEFs of
+1.4 netlist with the 1.4 RTL (`equiv-1v4`), the new forms of the bench on
+the RTL of 1.3, where each group must fail (`eco4-bench-1v3`), the slip run
+at 5 search offsets (`eco4-slips`), the composed minimum budgets of 1.3
+that 1.4 keeps (`budgets-1v3-check`), the bench section
+(`bench-section-check-1v4`), the recovery targets' bad input, the cell
+classes, and `rebuild-check`, which finds the 21 netlists and DEFs of
 1.0 and 1.1 equal byte for byte to those of run r15. Each own check has a
 `-bad` target or bad input that it must fail. The summary in
 `build/signoff_logs/summary.txt` fails unless every configuration gives
-SIGNOFF PASS and every own check passes. `make signoff-1v2` and `make
-signoff-earlier` keep the whole sign-off of 1.2, and of the base, 1.0 and
-1.1, as they were. Release 1.3 needed no ECO on the databases of 1.2.
+SIGNOFF PASS and every own check passes. `make signoff-1v2`, `make
+signoff-1v3` and `make signoff-earlier` keep the whole sign-off of 1.2, of
+1.3, and of the base, 1.0 and 1.1, as they were. Releases 1.2 to 1.4 were
+laid out again from their RTL and needed no ECO on an earlier database; the
+ECO stages of 1.0 and 1.1 stay in the tree and run in `make signoff`, which
+rebuilds their layouts for the rebuild check.
 
 `build/` is a plain folder that make creates. Everything in it rebuilds from
 the committed files.
@@ -324,7 +369,7 @@ the committed files.
 * [Implementation plan](doc/implementation.rst), with the RTL freeze and the
   measured size, and [partition budgets](doc/budgets.rst)
 * [Integration notes](doc/integration.rst)
-* [Release notes 1.0](doc/release_notes.rst), [1.1](doc/release_notes_1_1.rst), [1.2](doc/release_notes_1_2.rst) and [1.3](doc/release_notes_1_3.rst)
+* [Release notes 1.0](doc/release_notes.rst), [1.1](doc/release_notes_1_1.rst), [1.2](doc/release_notes_1_2.rst), [1.3](doc/release_notes_1_3.rst) and [1.4](doc/release_notes_1_4.rst)
 * [Design review](doc/design_review.rst)
 * [Testbench guide](tb/README.rst) and [protocol models](model/murphi/README.rst)
 * [The parity and step-grace ECOs](eco/README.rst)
