@@ -30,7 +30,7 @@ its scan stitch ends every chain on a flop that reset sets.
 
 ![Top-level layout of release 1.4](doc/images/bowfell_dsk_1v4.png)
 
-**Status: releases 1.0 and 1.1 signed off (run r15, commit fb747e2); release 1.2 signed off (run r18, commit b729989); release 1.3 signed off (run r19, commit e8d265b); release 1.4 signed off (run r22, commit e539484).** One `make signoff SIGNOFF_JOBS=7` from a clean clone of commit e539484 gave SIGNOFF PASS on `dsk_lane_1v4`, `dsk_skew_1v4` and `bowfell_dsk_1v4`, and all 16 own checks passed, the four-state reset check and the rebuild check of 1.0 and 1.1 included: 19 of 19 (run r22, 156.1 minutes; see [r22](runs/r22_release14.rst)). The RTL of 1.4 is the frozen RTL of commit 6c448a0 with the parity patch (`eco/rtl.patch`, release 1.0), the step-grace patch (`eco/rtl2.patch`, release 1.1), the repair patch (`eco/rtl3.patch`, release 1.3) and the lock change (`eco/rtl4.patch`, release 1.4) applied to copies by make. Commits after e539484 change documents, run records, the tool notes, the layout pictures of 1.4 and `runs/signoff.csv`, which gains the rows that r22 recorded. `make signoff-release` was not run for 1.4. Open items, none of which fails a sign-off check, are below and in `signoff/pending`; see [runs](runs/index.rst).
+**Status: releases 1.0 and 1.1 signed off (run r15, commit fb747e2); release 1.2 signed off (run r18, commit b729989); release 1.3 signed off (run r19, commit e8d265b); release 1.4 signed off (run r22, commit e539484).** One `make signoff SIGNOFF_JOBS=7` from a clean clone of commit e539484 gave SIGNOFF PASS on `dsk_lane_1v4`, `dsk_skew_1v4` and `bowfell_dsk_1v4`, and all 16 own checks passed, the four-state reset check and the rebuild check of 1.0 and 1.1 included: 19 of 19 (run r22, 156.1 minutes; see [r22](runs/r22_release14.rst)). The RTL of 1.4 is the frozen RTL of commit 6c448a0 with the parity patch (`eco/rtl.patch`, release 1.0), the step-grace patch (`eco/rtl2.patch`, release 1.1), the repair patch (`eco/rtl3.patch`, release 1.3) and the lock change (`eco/rtl4.patch`, release 1.4) applied to copies by make. Commits after e539484 change documents, run records, the tool notes, the layout pictures of 1.4 and `runs/signoff.csv`, which gains the rows that r22 recorded. `make signoff-release` was not run for 1.4. CI passed 27 of 27 on a clean clone of commit 0767f3a with an empty HOME, in 1,097 s. Open items, none of which fails a sign-off check, are below and in `signoff/pending`; see [runs](runs/index.rst).
 
 ## Targets and results
 
